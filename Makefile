@@ -12,8 +12,12 @@ ROOT      := $(abspath .)
 LEVELS    := lane accum
 STAGES    := synth floorplan place cts grt route final
 
-# Runs repeat exactly only at one thread count.
-NUM_CORES := 8
+# Runs repeat exactly only at one thread count, pinned for each level: the
+# lane and the top take 8 threads, the accumulation partition 4, so that the
+# lane and the accumulation partition run side by side on 15 cores.
+NUM_CORES       := 8
+NUM_CORES_lane  := 8
+NUM_CORES_accum := 4
 
 # The platform assigns DONT_USE_CELLS outright, so the list must come from the
 # command line. DFFHQx4 is barred because it has no scan twin.
@@ -25,10 +29,10 @@ orfs = python3 $(ROOT)/flow/common/stages.py $(1) && \
          DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
          WORK_HOME=$(ROOT)/build/$(1) \
          PAMBICHE_ROOT=$(ROOT) \
-         NUM_CORES=$(NUM_CORES) \
+         NUM_CORES=$(NUM_CORES_$(1)) \
          DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) report clock congestion early picture signoff clean)) accum-grt-trial
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds targets report clock congestion early picture signoff clean)) accum-grt-trial
 
 $(LEVELS:%=%-synth): %-synth:
 	$(call orfs,$*) synth
@@ -56,6 +60,10 @@ $(LEVELS:%=%-route): %-route:
 
 $(LEVELS:%=%-final): %-final:
 	$(call orfs,$*) do-finish do-gds
+
+# From the placement to the GDS in one call, every stage after its inputs
+$(LEVELS:%=%-gds): %-gds: %-place
+	$(call orfs,$*) finish
 
 # ----------------------------------------------------------------------------
 # Placed timing, layout picture and early sign-off
@@ -106,6 +114,11 @@ $(LEVELS:%=%-macro-views): %-macro-views:
 $(LEVELS:%=%-signoff): %-signoff: %-macro-views
 	signoff run signoff/$*.toml --out build/signoff/$*_full $(SIGNOFF_ARGS)
 
+# Floorplan, pin, macro and scan targets of the placed partition
+$(LEVELS:%=%-targets): %-targets:
+	openroad -python -exit scripts/check_targets.py --level $* --odb build/$*/results/asap7/$*/base/3_place.odb \
+	  --synth build/$*/results/asap7/$*/base/1_synth.odb --config flow/$*/config.mk
+
 $(LEVELS:%=%-clean):
 	rm -rf build/$(@:-clean=)
 
@@ -115,7 +128,7 @@ include flow/pambiche/rules.mk
 # Test command and model
 # ----------------------------------------------------------------------------
 
-.PHONY: ci model $(LEVELS:%=%-gplace)
+.PHONY: ci signoff model $(LEVELS:%=%-gplace)
 
 # Global placement with the chains stitched, the end of the flow that CI runs
 $(LEVELS:%=%-gplace): %-gplace: %-floorplan
@@ -123,6 +136,11 @@ $(LEVELS:%=%-gplace): %-gplace: %-floorplan
 
 ci:
 	scripts/ci.sh
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks, outside CI
+signoff:
+	scripts/signoff_all.sh
 
 model:
 	python3 model/coverage.py

@@ -19,7 +19,7 @@ top_synth=build/pambiche/results/asap7/pambiche/base/1_2_yosys.v
 # ----------------------------------------------------------------------------
 
 function_check() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j 2 \
+  signoff run "signoff/$1.toml" --only lock,design,bench,mutants,coverage -j "$2" \
     --out "build/signoff/ci_$1" > "$logs/function_$1.log" 2>&1
 }
 
@@ -53,9 +53,9 @@ other_levels() {
 # Run and count
 # ----------------------------------------------------------------------------
 
-function_check pambiche & top_pid=$!
-function_check lane & lane_function_pid=$!
-function_check accum & accum_function_pid=$!
+function_check pambiche 3 & top_pid=$!
+function_check lane 4 & lane_function_pid=$!
+function_check accum 3 & accum_function_pid=$!
 lane_flow & lane_pid=$!
 other_levels & other_pid=$!
 

@@ -7,7 +7,8 @@ export DESIGN_NICKNAME        = $(DESIGN_NAME)
 export PAMBICHE_FLOW          = $(PAMBICHE_ROOT)/flow
 
 # Runs repeat exactly only at one thread count.
-export NUM_CORES              = 8
+# The Makefile passes the thread count that is pinned for each level.
+export NUM_CORES             ?= 8
 
 # ----------------------------------------------------------------------------
 # Sources and macros
@@ -75,8 +76,27 @@ export POST_GLOBAL_PLACE_TCL  = $(PAMBICHE_FLOW)/common/test_place.tcl
 # Port budgets follow the built tree, so timing repair waits for the SDC to be
 # read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PAMBICHE_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL           = $(PAMBICHE_FLOW)/common/post_cts.tcl
+
+# The tree is sized against M5 wire, driven by BUFx12 from an ICGx4 root gate.
+# The macros' clock pins hang on the register tree two buffer levels above
+# their nearest leaf (see the accumulation partition's clock tree record).
+export CTS_WIRE_LAYER         = M5
+export CTS_ROOT_GATE          = ICGx4_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_LIFT       = 2
+export CTS_SNAPSHOTS          = 1
+
 export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 20
+export POST_LEGAL_SETUP_SIZING = 1
+
+# Hold repair may use the delay cells. HB4 is left out: at SS it gave 154 ps
+# for a hold need of some 30 ps at FF, and so took most of a pin path's
+# 177 ps (accumulation partition, routed run of the first pass).
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                                HB3xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -60,9 +60,13 @@ foreach inst $::root_gates {
 # The tree builder gives macro clock pins a tree of their own, which is not
 # balanced against the registers that drive the macros. Their pins are taken
 # off the clock net here and joined to the register tree in post_cts.tcl.
+# Hardened partitions named in MACRO_CLOCK_SKIP stay on the tree builder's
+# macro tree, which reads their insertion delay from the timing views.
+set skip [expr {[info exists ::env(MACRO_CLOCK_SKIP)] ? $::env(MACRO_CLOCK_SKIP) : {}}]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] in $skip} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]

@@ -35,8 +35,8 @@ STAGES = [
 # Flow scripts that first act in a later stage; all others count from floorplan
 LATER = {
     "place": ["test_place.tcl"],
-    "cts": ["post_cts.tcl", "cts.tcl"],
-    "route": ["route.tcl", "grt.tcl", "drt.tcl"],
+    "cts": ["pre_cts.tcl", "post_cts.tcl", "cts.tcl"],
+    "route": ["pre_grt.tcl", "route.tcl", "grt.tcl", "drt.tcl"],
     "final": ["final.tcl", "report.tcl", "report_placed.tcl", "layout_image.tcl", "congestion.tcl"],
 }
 

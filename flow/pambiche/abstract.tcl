@@ -44,10 +44,19 @@ set copy $out/${partition}_${corner}.sdc
 set stream [open $copy w]
 puts $stream $text
 close $stream
+# A partition read after its clock tree stage has its clock propagated, and
+# the view's clock tree path then carries its insertion delay. A routed one
+# comes with its extracted parasitics.
+set spef [expr {[info exists ::env(PARTITION_SPEF)] ? $::env(PARTITION_SPEF) : ""}]
+set ::clock_tree_built [expr {$::env(PARTITION_STAGE) ni {3_place}}]
 source $copy
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views

@@ -97,8 +97,42 @@ export PAMBICHE_SCAN_CLOCKS   = clk clk clk pclk
 export PAMBICHE_SPARE_NEAR    = u_core_regs 2
 
 # ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so timing repair waits for the SDC to be
+# read again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW)/common/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW)/common/post_cts.tcl
+
+# The parameter table hangs on the register tree as in the partitions. The
+# lanes and the accumulation partition stay on the tree builder's macro tree,
+# which clocks each of them earlier by the insertion delay that its view gives.
+export CTS_WIRE_LAYER         = M5
+export CTS_ROOT_GATE          = ICGx4_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_LIFT       = 2
+export MACRO_CLOCK_SKIP       = lane accum
+export CTS_SNAPSHOTS          = 1
+
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 20
+export POST_LEGAL_SETUP_SIZING = 1
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                                HB3xp67_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of
+# the final report (PSM-0021).
+export PRE_FINAL_REPORT_TCL   = $(FLOW)/pambiche/final_rc.tcl

@@ -9,16 +9,18 @@ DONT_USE       ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_BUILD      := $(ROOT)/build/pambiche
 TOP_RESULTS    := $(TOP_BUILD)/results/asap7/pambiche/base
 TOP_VIEWS      := $(TOP_BUILD)/views
-TOP_CORES      := 4
+TOP_CORES      := 8
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 
-# Partition databases that the views are cut from. Placed databases serve until
-# the partitions are routed (PARTITION_STAGE=6_final).
-PARTITION_STAGE ?= 3_place
+# Partition databases that the views are cut from: the routed ones, or for a
+# trial of the top an earlier stage (PARTITION_STAGE=4_cts)
+PARTITION_STAGE ?= 6_final
 PARTITIONS      := lane accum
 VIEW_CORNERS    := slow fast typical
 lane_odb        := $(ROOT)/build/lane/results/asap7/lane/base/$(PARTITION_STAGE).odb
 accum_odb       := $(ROOT)/build/accum/results/asap7/accum/base/$(PARTITION_STAGE).odb
+lane_spef       := $(if $(filter 6_final,$(PARTITION_STAGE)),$(ROOT)/build/lane/results/asap7/lane/base/6_final.spef)
+accum_spef      := $(if $(filter 6_final,$(PARTITION_STAGE)),$(ROOT)/build/accum/results/asap7/accum/base/6_final.spef)
 TABLE           := fakeregfile_64x64
 BANK            := fakeregfile_128x64
 
@@ -31,6 +33,7 @@ top_orfs = python3 $(ROOT)/flow/common/stages.py pambiche && \
              DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: pambiche-views pambiche-synth pambiche-floorplan pambiche-ir pambiche-place \
+        pambiche-cts pambiche-grt pambiche-route pambiche-final pambiche-gds \
         pambiche-report pambiche-targets pambiche-early pambiche-clean
 
 # ----------------------------------------------------------------------------
@@ -48,7 +51,7 @@ $(TOP_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/pambiche/strip_power.py
 define partition_view
 $(TOP_VIEWS)/$(1)_$(2).lib: $($(1)_odb) constraints/$(1)_func.sdc flow/pambiche/abstract.tcl $(TOP_VIEWS)/$(BANK).lib
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(TOP_VIEWS) PARTITION=$(1) VIEW_CORNER=$(2) \
-	  PARTITION_ODB=$($(1)_odb) PARTITION_SDC=$(ROOT)/constraints/$(1)_func.sdc \
+	  PARTITION_STAGE=$(PARTITION_STAGE) PARTITION_ODB=$($(1)_odb) PARTITION_SPEF=$($(1)_spef) PARTITION_SDC=$(ROOT)/constraints/$(1)_func.sdc \
 	  openroad -exit -no_init -threads 1 flow/pambiche/abstract.tcl > $(TOP_VIEWS)/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/$(1)_$(2).log; exit 1; }
 endef
@@ -89,6 +92,27 @@ pambiche-ir:
 
 pambiche-place: pambiche-floorplan
 	$(top_orfs) place
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+
+pambiche-cts:
+	$(top_orfs) do-cts
+
+pambiche-grt:
+	$(top_orfs) do-5_1_grt
+
+pambiche-route:
+	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+pambiche-final:
+	$(top_orfs) do-finish do-gds
+
+# The whole top from routed partitions, each stage after its inputs
+pambiche-gds: lane-gds accum-gds
+	$(MAKE) --no-print-directory pambiche-place
+	$(top_orfs) finish
 
 # ----------------------------------------------------------------------------
 # Placed timing, picture and early sign-off

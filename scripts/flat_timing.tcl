@@ -1,0 +1,112 @@
+# ============================================================================
+# flat_timing.tcl : setup and hold across the whole hierarchy
+# ============================================================================
+
+# Run in sta with PAMBICHE_ROOT, FLOW_HOME, CORNER (slow, fast) and MODE
+# (func, shift). Every level's final netlist and parasitics are read, so paths
+# that cross a partition edge are timed on both sides' real wires and trees.
+set root     $::env(PAMBICHE_ROOT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner   $::env(CORNER)
+set mode     $::env(MODE)
+set build    [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "$root/build"}]
+
+proc final {build level suffix} {
+  set path $build/$level/results/asap7/$level/base/6_final.$suffix
+  if {![file exists $path]} {
+    puts "FLAT ERROR missing $path"
+    exit 1
+  }
+  return $path
+}
+
+# ----------------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------------
+
+# The flow's own files for the corner. A glob would also take the second
+# SIMPLE_RVT_FF release, whose cells would replace the first.
+set tag      [dict get {slow SS typical TT fast FF} $corner]
+set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+foreach flavour {L R SL} {
+  dict for {group release} $releases {
+    set name asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_$release.lib
+    if {$group ne "SEQ"} {
+      append name .gz
+    }
+    read_liberty $platform/lib/NLDM/$name
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+read_verilog [final $build lane v]
+read_verilog [final $build accum v]
+read_verilog [final $build pambiche v]
+link_design pambiche
+
+set partitions {u_lane0 lane u_lane1 lane u_lane2 lane u_lane3 lane u_accum accum}
+foreach {instance level} $partitions {
+  if {[get_cells -quiet $instance] eq ""} {
+    puts "FLAT ERROR no instance $instance"
+    exit 1
+  }
+}
+read_spef [final $build pambiche spef]
+foreach {instance level} $partitions {
+  read_spef -path $instance [final $build $level spef]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The top's constraints of the mode, with the bank macros' double derate that
+# the partitions' own constraints give
+set ::clock_tree_built 1
+source $root/constraints/pambiche_$mode.sdc
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Every pin must be annotated: a partition whose SPEF found no nets would
+# otherwise be timed on zero wire.
+report_parasitic_annotation
+
+set failed 0
+foreach check {max min} {
+  set slack [worst_slack -$check]
+  set total [total_negative_slack -$check]
+  set name [dict get {max setup min hold} $check]
+  puts [format "FLAT %s %s %s worst %.1f ps total %.1f ps" $mode $corner $name $slack $total]
+  if {$slack < 0} {
+    set failed 1
+    report_checks -path_delay $check -group_path_count 5 -format end
+    report_checks -path_delay $check -fields {slew cap input_pins} -digits 1
+  }
+}
+
+# Paths that cross a partition edge, the reason for this run
+foreach {instance level} $partitions {
+  foreach check {max min} {
+    set paths [find_timing_paths -path_delay $check -through [get_pins $instance/*] -group_path_count 1]
+    if {[llength $paths]} {
+      puts [format "FLAT %s %s %s edge %s worst %.1f ps" $mode $corner \
+        [dict get {max setup min hold} $check] $instance [get_property [lindex $paths 0] slack]]
+    }
+  }
+}
+
+if {$failed} {
+  puts "FLAT FAIL $mode $corner"
+  exit 1
+}
+puts "FLAT PASS $mode $corner"
+exit 0
