@@ -13,7 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pambiche_model as model
 import coverage
-from scene import Geometry, EchoField, FullScaleField
+from scene import (Geometry, EchoField, FullScaleField, SpeckleField, SECOND_PITCH,
+                   SECOND_APEX, SECOND_TILTS)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -23,10 +24,11 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 # ============================================================================
 
 
-def volume_stream(table, tiles, window_source, defect=None, seed=0):
+def volume_stream(table, tiles, window_source, defect=None, seed=0, bases=None):
     """Beats (tdata, tuser, tlast) of one volume; defect is (kind, tile, origin)."""
     origins = model.table_origins(table)
-    bases = coverage.window_bases(table, tiles)
+    if bases is None:
+        bases = coverage.window_bases(table, tiles)
     generator = np.random.default_rng(seed)
     stream = []
     for tile in range(tiles):
@@ -116,6 +118,66 @@ def worstcase_case(seed):
 
 
 # ============================================================================
+# Second scene
+# ============================================================================
+
+# Nine tiles, so that tile 8 is the first away from x = 0
+SECOND_TILES  = 9
+GAIN_DIGITS   = range(1, 6)
+
+
+def booth_digit(value, position):
+    """Radix-4 Booth digit of an unsigned value at a digit position."""
+    extended = value << 1
+    bits = [(extended >> (2 * position + k)) & 1 for k in range(3)]
+    return bits[0] + bits[1] - 2 * bits[2]
+
+
+def second_gain(number):
+    # Gain 0x666 has Booth digit +2 at positions 1, 3 and 5, and 0x198 at 2
+    # and 4. Each lane gets both, with a few free bits set by origin.
+    low = number % 4
+    if (number // 4) % 2 == 0:
+        return 0x666 | (low & 1) | (low >> 1) << 4 | (number // 8) << 8
+    return 0x198 | (low & 1) | (low >> 1) << 1 | (number // 8) << 6
+
+
+def second_scene_case(seed):
+    # Phase steps of 0.03 to 0.93 turns per range sample take the rotation
+    # through all four quadrants.
+    geometry = Geometry(voxel_pitch=SECOND_PITCH, apex_distance=SECOND_APEX, tilts=SECOND_TILTS)
+    tiles = SECOND_TILES
+    words = []
+    for number in range(model.ORIGINS):
+        words += geometry.origin(number, gain=second_gain(number),
+                                 phase_step=round(65536 * (0.03 + 0.06 * number))).words()
+
+    for lane in range(4):
+        gains = [second_gain(number) for number in range(lane, model.ORIGINS, 4)]
+        if not all(any(booth_digit(gain, position) == 2 for gain in gains)
+                   for position in GAIN_DIGITS):
+            raise SystemExit(f"second scene: lane {lane} gains miss a Booth digit of +2")
+
+    if not coverage.check(words, tiles=tiles, quiet=True)[0]:
+        raise SystemExit("second scene fails the coverage check")
+
+    # In odd tiles every window is raised in range until the far end of its
+    # footprint lies up to one sample past the last range index, so that the
+    # outlying voxels miss.
+    bases = coverage.window_bases(words, tiles)
+    for number, footprint in enumerate(coverage.tile_footprints(words, tiles)):
+        for tile in range(1, tiles, 2):
+            raised = (int(footprint["high"][tile][0]) - model.RANGE_LIMIT) >> 8
+            bases[number][tile] = (min(max(raised, 0), 1008),) + bases[number][tile][1:]
+
+    field = SpeckleField(seed)
+
+    def source(number, origin, base, tile):
+        return field.window(number, base)
+    return words, tiles, [volume_stream(words, tiles, source, bases=bases)]
+
+
+# ============================================================================
 # Output
 # ============================================================================
 
@@ -166,6 +228,7 @@ def main():
     table, tiles, volumes, frame, offset = worstcase_case(seed=21)
     print(f"worstcase    origin {frame} moved to voxel {offset}")
     write_case("worstcase", table, tiles, volumes, False, False, counts=[16])
+    write_case("second_scene", *second_scene_case(seed=23), False, False)
     return 0
 
 

@@ -154,3 +154,50 @@ class FullScaleField:
             i, q = -1 - i, -1 - q
         coordinates = [beat_quad(beat)[slot] for beat in range(WIN_BEATS) for slot in range(4)]
         return {key: (int(i[n]), int(q[n])) for n, key in enumerate(coordinates)}
+
+
+# ============================================================================
+# Second scene
+# ============================================================================
+
+# A nearer apex and uneven tilts give origins unlike the reference scene's,
+# and still pass the coverage check over the first nine tiles.
+SECOND_PITCH   = 0.72
+SECOND_APEX    = 100.0
+SECOND_TILTS   = (-13.0, -2.0, 7.0, 16.0)
+SPECKLE_SIGMA  = 8000.0
+
+
+def _mix(key):
+    """Splitmix64 finaliser on an array of uint64 keys."""
+    key = key ^ (key >> np.uint64(30))
+    key = key * np.uint64(0xBF58476D1CE4E5B9)
+    key = key ^ (key >> np.uint64(27))
+    key = key * np.uint64(0x94D049BB133111EB)
+    return key ^ (key >> np.uint64(31))
+
+
+class SpeckleField:
+    """Fully developed speckle, a complex Gaussian sample at every polar index."""
+
+    def __init__(self, seed, sigma=SPECKLE_SIGMA):
+        self.seed = seed
+        self.sigma = sigma
+
+    def window(self, number, base):
+        """Window samples {(r, a, e): (i, q)} of one origin at base (rb, ab, eb)."""
+        coordinates = [beat_quad(beat)[slot] for beat in range(WIN_BEATS) for slot in range(4)]
+        r, a, e = (np.array(column, dtype=np.uint64) for column in zip(*coordinates))
+        rb, ab, eb = (np.uint64(value) for value in base)
+
+        # a polar sample keeps its value in every window that holds it
+        index = ((np.uint64(self.seed) << np.uint64(30) | np.uint64(number) << np.uint64(26))
+                 | (rb + r) << np.uint64(14) | (ab + a) << np.uint64(7) | (eb + e))
+        first = _mix(index << np.uint64(1))
+        second = _mix(index << np.uint64(1) | np.uint64(1))
+        uniform = ((first >> np.uint64(11)).astype(float) + 1.0) / float(1 << 53)
+        angle = 2 * math.pi * (second >> np.uint64(11)).astype(float) / float(1 << 53)
+        radius = self.sigma * np.sqrt(-2.0 * np.log(uniform))
+        i = np.clip(np.round(radius * np.cos(angle)), -32768, 32767).astype(int)
+        q = np.clip(np.round(radius * np.sin(angle)), -32768, 32767).astype(int)
+        return {key: (int(i[n]), int(q[n])) for n, key in enumerate(coordinates)}
