@@ -32,7 +32,7 @@ orfs = python3 $(ROOT)/flow/common/stages.py $(1) && \
          NUM_CORES=$(NUM_CORES_$(1)) \
          DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds targets report clock congestion early picture signoff clean)) accum-grt-trial
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds targets report clock congestion early picture signoff clean grt-trial))
 
 $(LEVELS:%=%-synth): %-synth:
 	$(call orfs,$*) synth
@@ -91,10 +91,10 @@ $(LEVELS:%=%-congestion): %-congestion:
 
 # Global route trial on a saved stage, with the layer adjustments of
 # GRT_LAYER_ADJUSTMENTS; the database is not changed.
-accum-grt-trial:
-	PAMBICHE_ROOT=$(ROOT) STAGE=$(STAGE) GRT_LAYER_ADJUSTMENTS='$(GRT_LAYER_ADJUSTMENTS)' \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -threads $(NUM_CORES) flow/accum/grt_trial.tcl \
-	  > build/accum/grt_trial_$(STAGE).log 2>&1
+$(LEVELS:%=%-grt-trial): %-grt-trial:
+	PAMBICHE_ROOT=$(ROOT) LEVEL=$* STAGE=$(STAGE) GRT_LAYER_ADJUSTMENTS='$(GRT_LAYER_ADJUSTMENTS)' \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -threads $(NUM_CORES_$*) flow/common/grt_trial.tcl \
+	  > build/$*/grt_trial_$(STAGE).log 2>&1
 
 $(LEVELS:%=%-early): %-early: %-macro-views
 	signoff run signoff/$*.toml --early build/$*/results/asap7/$*/base/3_place.odb \
@@ -146,3 +146,4 @@ model:
 	python3 model/coverage.py
 	python3 model/gen_cases.py
 include scripts/checks.mk
+include scripts/figures.mk
