@@ -13,11 +13,11 @@ LEVELS    := lane accum
 STAGES    := synth floorplan place cts grt route final
 
 # Runs repeat exactly only at one thread count, pinned for each level: the
-# lane and the top take 8 threads, the accumulation partition 4, so that the
+# lane and the top take 8 threads, the accumulation partition 6, so that the
 # lane and the accumulation partition run side by side on 15 cores.
 NUM_CORES       := 8
 NUM_CORES_lane  := 8
-NUM_CORES_accum := 4
+NUM_CORES_accum := 6
 
 # The platform assigns DONT_USE_CELLS outright, so the list must come from the
 # command line. DFFHQx4 is barred because it has no scan twin.

@@ -19,6 +19,11 @@ M4_PITCH    = 0.048
 DIE_MARGIN  = 1.08          # 20 sites, 4 rows
 TAP_ROW_MIN = 14.0          # shorter rows beside a macro get no tap
 
+# The lane's first global route overflowed where nets crossed its bank rows
+# flush with the core edge, about 50 a bank. Sixteen rows give each corridor
+# about 150 horizontal tracks on M2 and M4 after the layer adjustment.
+LANE_CORRIDOR = 16 * ROW_HEIGHT
+
 # ----------------------------------------------------------------------------
 # Channel sizing
 # ----------------------------------------------------------------------------
@@ -157,9 +162,11 @@ def channel_width(pins_per_pair, macro_height):
 # ----------------------------------------------------------------------------
 
 def lane_slots(width, height, macro, channel):
-    # Four facing pairs: two rows flush with the south and north core edges,
-    # two pairs a row, back to back in the middle. The mapper takes the west
+    # Four facing pairs: two rows along the south and north core edges, two
+    # pairs a row, back to back in the middle. The mapper takes the west
     # side, the rotator the east side and the gather the band between rows.
+    # Each row stands LANE_CORRIDOR inside its core edge, so that nets
+    # between the sides can pass under or over it.
     macro_width, macro_height = macro
     side = (width - 4 * macro_width - 2 * channel) / 2
     if side < TAP_ROW_MIN:
@@ -175,7 +182,7 @@ def lane_slots(width, height, macro, channel):
         (side + 2 * macro_width + channel, "MY"),
         (side + 3 * macro_width + 2 * channel, "R0"),
     ]
-    rows = [0.0, height - macro_height]
+    rows = [LANE_CORRIDOR, height - macro_height - LANE_CORRIDOR]
     slots = []
     for row in rows:
         for x, orient in columns:

@@ -3,15 +3,17 @@
 # ============================================================================
 
 set root    $::env(PAMBICHE_ROOT)
-set results $root/build/accum/results/asap7/accum/base
+set level   $::env(LEVEL)
+set top     [dict get {lane M5 accum M6} $level]
+set results $root/build/$level/results/asap7/$level/base
 read_db $results/$::env(STAGE).odb
 
 # ----------------------------------------------------------------------------
 # Layers as in the flow
 # ----------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment M2-M6 0.25
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-$top 0.25
+set_routing_layers -signal M2-$top -clock M4-$top
 source $root/flow/common/pre_grt.tcl
 
 # ----------------------------------------------------------------------------
@@ -21,7 +23,7 @@ source $root/flow/common/pre_grt.tcl
 # Three rip-up rounds show whether the overflow clears, where a failing flow
 # run spends thirty at half a minute each.
 global_route -allow_congestion -congestion_iterations 3 -verbose \
-  -congestion_report_file $root/build/accum/grt_trial_$::env(STAGE).rpt
+  -congestion_report_file $root/build/$level/grt_trial_$::env(STAGE).rpt
 
 save_image -resolution 0.1 \
   -display_option {{Nets/Signal} false} \
@@ -29,4 +31,4 @@ save_image -resolution 0.1 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Heat Maps/Routing Congestion} true} \
-  $root/build/accum/grt_trial_$::env(STAGE).png
+  $root/build/$level/grt_trial_$::env(STAGE).png

@@ -41,12 +41,16 @@ LATER = {
 }
 
 
+# Scripts that read results but are no part of the flow
+OFF_FLOW = {"grt_trial.tcl", "report_clock.tcl", "routed_image.tcl"}
+
+
 def files_of(level):
     synth = sorted((ROOT / "rtl").rglob("*.sv")) + sorted((ROOT / "macros").glob("*.v"))
     synth += [ROOT / "flow" / level / "config.mk", ROOT / "flow" / "common" / "common.mk"]
     synth += sorted((ROOT / "constraints").glob(f"{level}_*.sdc"))
     scripts = sorted((ROOT / "flow" / "common").glob("*")) + sorted((ROOT / "flow" / level).glob("*"))
-    scripts = [path for path in scripts if path.is_file() and path not in synth]
+    scripts = [path for path in scripts if path.is_file() and path not in synth and path.name not in OFF_FLOW]
     later = {name for names in LATER.values() for name in names}
     # Generated floorplan scripts and, at the top, the partitions' views carry
     # what the floorplan derives from other results

@@ -82,7 +82,9 @@ proc free_point {x y blocked core} {
   return [lrange $best 1 2]
 }
 
-set pitch 28.0
+# The grid starts at 18 um, so that with a cluster's own width and its move
+# to a free point every core point stays within 20 um of each kind.
+set pitch 18.0
 while 1 {
   set columns [expr {int(ceil([$core dx] / ($pitch * $scale)))}]
   set rows    [expr {int(ceil([$core dy] / ($pitch * $scale)))}]

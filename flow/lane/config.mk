@@ -26,6 +26,9 @@ export SYNTH_MEMORY_MAX_BITS  = 8192
 
 export PLACE_DENSITY          = 0.62
 
+# Soft blockages keep the global placer out of the bank channels
+export POST_MACRO_PLACE_TCL   = $(PAMBICHE_FLOW)/lane/channels.tcl
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
