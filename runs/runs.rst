@@ -11,23 +11,34 @@ folder. Timing is the flow's own estimate in ps, at SS for setup and at SS and
 FF for hold, and sign-off figures are given in the records. Area is the
 standard-cell area without macros, taps and fill, in um2.
 
-=======  ===========  =======================  =======  ========  =======  ===========  =====  =========
-Level    Run          Stage reached            WNS      TNS       Hold     Overflow     DRC    Area
-=======  ===========  =======================  =======  ========  =======  ===========  =====  =========
-accum    place        placement                +72.7    0         n/a      13 (est.)    n/a    1,844.5
-accum    cts trial    hold repair              +23.5    0         -46.5    n/a          n/a    n/a
-accum    cts 1        hold repair              +53.2    0         -9.3     n/a          n/a    n/a
-accum    cts 5        clock tree               -24.5    -463.6    +14.5    n/a          n/a    2,044.9
-accum    grt 1        global route, stopped    n/a      n/a       n/a      1,511        n/a    2,044.9
-accum    grt trial 1  global route trial       -24.5    -463.6    +14.5    172          n/a    2,044.9
-accum    cts 6        clock tree               +4.1     0         +2.6     159 (trial)  n/a    2,044.6
-accum    place 2      placement                +53.8    0         n/a      7 (est.)     n/a    1,824.8
-accum    cts 7        clock tree               +14.1    0         +5.3     18 (trial)   n/a    2,019.0
-accum    grt 2        global route             -29.7    -104.6    +14.7    0            n/a    2,040.2
-accum    route 1      GDS, sign-off            -22.4    -41.4     +8.9     0            0      2,040.2
-lane     place 1      placement                -28.6    -275.3    n/a      22 (est.)    n/a    10,435.4
-lane     place 2      placement                -181.2   -37,460   n/a      n/a          n/a    8,694.5
-lane     place 3      placement                -35.8    -638.7    n/a      n/a          n/a    8,384.1
-top      place 3      placement                -53.7    -211.2    n/a      n/a          n/a    n/a
-top      place 4      placement                0        0         n/a      n/a          n/a    1,665.0
-=======  ===========  =======================  =======  ========  =======  ===========  =====  =========
+=======  ===========  =======================  =======  ========  =======  =============  =====  =========
+Level    Run          Stage reached            WNS      TNS       Hold     Overflow       DRC    Area
+=======  ===========  =======================  =======  ========  =======  =============  =====  =========
+accum    place        placement                +72.7    0         n/a      13 (est.)      n/a    1,844.5
+accum    cts trial    hold repair              +23.5    0         -46.5    n/a            n/a    n/a
+accum    cts 1        hold repair              +53.2    0         -9.3     n/a            n/a    n/a
+accum    cts 5        clock tree               -24.5    -463.6    +14.5    n/a            n/a    2,044.9
+accum    grt 1        global route, stopped    n/a      n/a       n/a      1,511          n/a    2,044.9
+accum    grt trial 1  global route trial       -24.5    -463.6    +14.5    172            n/a    2,044.9
+accum    cts 6        clock tree               +4.1     0         +2.6     159 (trial)    n/a    2,044.6
+accum    place 2      placement                +53.8    0         n/a      7 (est.)       n/a    1,824.8
+accum    cts 7        clock tree               +14.1    0         +5.3     18 (trial)     n/a    2,019.0
+accum    grt 2        global route             -29.7    -104.6    +14.7    0              n/a    2,040.2
+accum    route 1      GDS, sign-off            -22.4    -41.4     +8.9     0              0      2,040.2
+accum    route 2      detailed route, lost     +28.0    0         n/a      0              0      n/a
+lane     place 1      placement                -28.6    -275.3    n/a      22 (est.)      n/a    10,435.4
+lane     place 2      placement                -181.2   -37,460   n/a      n/a            n/a    8,694.5
+lane     place 3      placement                -35.8    -638.7    n/a      n/a            n/a    8,384.1
+lane     cts 1        clock tree               +20.0    0         -0.8     1,788 (trial)  n/a    n/a
+lane     grt 1        global route, stopped    n/a      n/a       n/a      524            n/a    n/a
+lane     place 4      placement                -94.7    -977.0    n/a      2,020 (trial)  n/a    n/a
+top      place 3      placement                -53.7    -211.2    n/a      n/a            n/a    n/a
+top      place 4      placement                0        0         n/a      n/a            n/a    1,665.0
+=======  ===========  =======================  =======  ========  =======  =============  =====  =========
+
+Accumulation route 2 is the first full pass's route on 4 threads, from
+placement with HB4 barred as a hold cell: global route at +28.0 ps and no
+overflow, detailed route clean after 64 minutes. Its results were removed
+before the GDS by the flow's stage check, because a trial script had moved
+into the common flow folder, which made every stage look stale. The stage
+check now leaves such scripts out, and the run was repeated.
