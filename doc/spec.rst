@@ -476,7 +476,12 @@ core edge where short rows beside them would lose their taps.
 
 In the lane, the eight window banks form two rows of two facing pairs along
 the south and north core edges. The mapper sits west near ``win_*``, the
-gather between the pairs, and the rotator east near ``ctb_*``.
+gather between the pairs, and the rotator east near ``ctb_*``. The banks
+block M1 to M4, so each row stands 16 placement rows (4.32 um) inside its
+core edge, and nets between the mapper and rotator sides pass through that
+corridor. Soft placement blockages keep the global placer out of the
+corridors and of the channels between facing banks, which carry the banks'
+pin wires. Legalisation may still place repair and hold buffers there.
 
 7.2 Top level
 -------------
