@@ -147,3 +147,4 @@ model:
 	python3 model/gen_cases.py
 include scripts/checks.mk
 include scripts/figures.mk
+include scripts/scan.mk

@@ -1,0 +1,24 @@
+# ============================================================================
+# scan.mk : scan shift simulation of each level
+# ============================================================================
+
+.PHONY: lane-scan-shift accum-scan-shift pambiche-scan-shift
+
+# Stitched netlists, routed by default; a database (.odb) is written out first
+LANE_SCAN_NETLIST     ?= build/lane/results/asap7/lane/base/6_final.v
+ACCUM_SCAN_NETLIST    ?= build/accum/results/asap7/accum/base/6_final.v
+PAMBICHE_SCAN_NETLIST ?= build/pambiche/results/asap7/pambiche/base/6_final.v
+
+lane-scan-shift:
+	python3 scripts/scan_shift.py --level lane --netlist $(LANE_SCAN_NETLIST) \
+	  --out build/scan_shift/lane
+
+accum-scan-shift:
+	python3 scripts/scan_shift.py --level accum --netlist $(ACCUM_SCAN_NETLIST) \
+	  --out build/scan_shift/accum
+
+# The partitions' own netlists are linked under the top's instances.
+pambiche-scan-shift:
+	python3 scripts/scan_shift.py --level pambiche --netlist $(PAMBICHE_SCAN_NETLIST) \
+	  --lane $(LANE_SCAN_NETLIST) --accum $(ACCUM_SCAN_NETLIST) \
+	  --out build/scan_shift/pambiche
