@@ -457,7 +457,15 @@ pambiche   3 on clk, 1 on pclk     TOP_CHAINS
 =========  ======================  =========================
 
 The top's ``scan_in`` and ``scan_out`` carry 32 chains: top 0 to 3, lane L at
-4 + 6 L to 9 + 6 L, and the accumulation partition at 28 to 31.
+4 + 6 L to 9 + 6 L, and the accumulation partition at 28 to 31. The six
+flip-flops of the two reset synchronisers have asynchronous set and reset,
+which no scan flip-flop of the kit offers, so they are on no chain. Every
+other flip-flop is scanned.
+
+The scan shift check (``make LEVEL-scan-shift``) shifts a random pattern
+through every chain at once with ``scan_en`` and ``test_mode`` high, at both
+reset levels, and compares each chain's delay and polarity with a trace of
+the netlist.
 
 7. Floorplan
 ============
