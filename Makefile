@@ -148,3 +148,4 @@ model:
 include scripts/checks.mk
 include scripts/figures.mk
 include scripts/scan.mk
+include scripts/power.mk
