@@ -32,6 +32,7 @@ lane     place 3      placement                -35.8    -638.7    n/a      n/a  
 lane     cts 1        clock tree               +20.0    0         -0.8     1,788 (trial)  n/a    n/a
 lane     grt 1        global route, stopped    n/a      n/a       n/a      524            n/a    n/a
 lane     place 4      placement                -94.7    -977.0    n/a      2,020 (trial)  n/a    n/a
+lane     place 5      placement                -61.9    -397.7    n/a      63 (trial)     n/a    n/a
 top      place 3      placement                -53.7    -211.2    n/a      n/a            n/a    n/a
 top      place 4      placement                0        0         n/a      n/a            n/a    1,665.0
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========

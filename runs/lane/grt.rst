@@ -62,6 +62,7 @@ Trial                                              M2        M4        Total
 =================================================  ========  ========  ==========
 clock tree database, flow as above                 869       807       1,788
 soft blockages over the four channels, placed      799       1,147     2,020
+corridors and channel blockages, placed            0         0         63
 =================================================  ========  ========  ==========
 
 The channel blockages emptied the channels (about 10 um2 of spares and
@@ -76,5 +77,6 @@ Each bank row now stands 16 rows (4.32 um) inside its core edge
 (``LANE_CORRIDOR`` in the floorplan generator), and ``channels.tcl`` puts a
 soft blockage over each corridor as well as over each channel. A corridor
 gives about 150 horizontal tracks on M2 and M4 after the layer adjustment,
-for some 50 crossing nets a bank. The result is recorded with the next
-global route.
+for some 50 crossing nets a bank. On the fifth placement (commit b326ab3,
+placed worst slack -61.9 ps, TNS -397.7 ps) the trial left 63 overflows, all
+vertical on M3 at the banks' inner corners, and none over a bank.
