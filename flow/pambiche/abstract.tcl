@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : partition LEF and one-corner timing view
+# abstract.tcl : block LEF and one-corner timing view
 # ============================================================================
 
 # One corner per OpenROAD run: with several loaded, every view would take the slow
@@ -26,7 +26,9 @@ foreach flavour {L R SL} {
     read_liberty $platform/lib/NLDM/$name
   }
 }
-read_liberty $out/fakeregfile_128x64.lib
+foreach view $::env(VIEW_LIBS) {
+  read_liberty $view
+}
 
 # ----------------------------------------------------------------------------
 # Database and constraints

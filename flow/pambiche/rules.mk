@@ -33,7 +33,7 @@ top_orfs = python3 $(ROOT)/flow/common/stages.py pambiche && \
              DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: pambiche-views pambiche-synth pambiche-floorplan pambiche-ir pambiche-place \
-        pambiche-cts pambiche-grt pambiche-route pambiche-final pambiche-gds \
+        pambiche-cts pambiche-grt pambiche-route pambiche-final pambiche-gds pambiche-handoff \
         pambiche-report pambiche-targets pambiche-early pambiche-clean
 
 # ----------------------------------------------------------------------------
@@ -51,6 +51,7 @@ $(TOP_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/pambiche/strip_power.py
 define partition_view
 $(TOP_VIEWS)/$(1)_$(2).lib: $($(1)_odb) constraints/$(1)_func.sdc flow/pambiche/abstract.tcl $(TOP_VIEWS)/$(BANK).lib
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(TOP_VIEWS) PARTITION=$(1) VIEW_CORNER=$(2) \
+	  VIEW_LIBS=$(TOP_VIEWS)/$(BANK).lib \
 	  PARTITION_STAGE=$(PARTITION_STAGE) PARTITION_ODB=$($(1)_odb) PARTITION_SPEF=$($(1)_spef) PARTITION_SDC=$(ROOT)/constraints/$(1)_func.sdc \
 	  openroad -exit -no_init -threads 1 flow/pambiche/abstract.tcl > $(TOP_VIEWS)/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/$(1)_$(2).log; exit 1; }
@@ -133,6 +134,35 @@ pambiche-targets:
 
 pambiche-early:
 	signoff run signoff/pambiche.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/pambiche_early
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------------
+
+# GDS, netlist, SPEF and the constraints of both modes are the final ones;
+# LEF and Liberty are cut from the final database, one corner a run.
+HANDOFF := $(ROOT)/build/handoff
+
+define top_view
+$(HANDOFF)/pambiche_$(1).lib: $(TOP_RESULTS)/6_final.odb flow/pambiche/abstract.tcl
+	mkdir -p $(HANDOFF)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(HANDOFF) PARTITION=pambiche VIEW_CORNER=$(1) \
+	  VIEW_LIBS="$(TOP_VIEWS)/$(TABLE).lib $(TOP_VIEWS)/lane_$(1).lib $(TOP_VIEWS)/accum_$(1).lib" \
+	  PARTITION_STAGE=6_final PARTITION_ODB=$(TOP_RESULTS)/6_final.odb \
+	  PARTITION_SPEF=$(TOP_RESULTS)/6_final.spef PARTITION_SDC=$(ROOT)/constraints/pambiche_func.sdc \
+	  openroad -exit -no_init -threads 1 flow/pambiche/abstract.tcl > $(HANDOFF)/pambiche_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/pambiche_$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+
+$(HANDOFF)/pambiche.lef: $(HANDOFF)/pambiche_slow.lib
+
+pambiche-handoff: $(VIEW_CORNERS:%=$(HANDOFF)/pambiche_%.lib) $(HANDOFF)/pambiche.lef
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pambiche.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/pambiche.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pambiche.spef
+	cp constraints/pambiche_func.sdc constraints/pambiche_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 pambiche-clean:
 	rm -rf $(TOP_BUILD)
