@@ -53,10 +53,12 @@ def files_of(level):
     scripts = [path for path in scripts if path.is_file() and path not in synth and path.name not in OFF_FLOW]
     later = {name for names in LATER.values() for name in names}
     # Generated floorplan scripts and, at the top, the partitions' views carry
-    # what the floorplan derives from other results
+    # what the floorplan derives from other results. A partition's views
+    # folder holds only sign-off's macro copy, which the flow never reads.
     derived = sorted((ROOT / "build" / level / "floorplan").glob("*"))
-    derived += sorted((ROOT / "build" / level / "views").glob("*.lef"))
-    derived += sorted((ROOT / "build" / level / "views").glob("*.lib"))
+    if level == "pambiche":
+        derived += sorted((ROOT / "build" / level / "views").glob("*.lef"))
+        derived += sorted((ROOT / "build" / level / "views").glob("*.lib"))
     derived = [path for path in derived if path.is_file()]
     found = {"synth": synth, "floorplan": [p for p in scripts if p.name not in later] + derived}
     for stage, names in LATER.items():
