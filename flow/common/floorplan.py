@@ -278,6 +278,10 @@ def group_pins(plan, ports):
 # Power grid
 # ----------------------------------------------------------------------------
 
+# M5 straps stand 2.7 um apart. At 5.4 um the accumulation partition's rails
+# between them dropped 1.20% of VDD at a clock buffer against the 0.6% share
+# of a partition (first routed sign-off); the drop along a rail goes with
+# the square of its length.
 def power_grid(plan):
     lines = [
         "# Supply nets",
@@ -290,7 +294,7 @@ def power_grid(plan):
         f"define_pdn_grid -name core -voltage_domains CORE -pins {plan['grid']}",
         "add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins",
         "add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins",
-        "add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3",
+        "add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3",
     ]
     if plan["grid"] == "M6":
         lines.append("add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513")
