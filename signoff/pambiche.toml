@@ -143,5 +143,5 @@ reason = "scan flip-flops are swapped in at the floorplan and the chains stitche
 # three feed points along each bump's own M9 strap, inside its 10 um pad.
 [power]
 mode = "func"
-sources.VDD = [["M9", 18.25, 12.5], ["M9", 18.25, 16.5], ["M9", 18.25, 20.5], ["M9", 18.25, 52.5], ["M9", 18.25, 56.5], ["M9", 18.25, 60.5], ["M9", 18.25, 92.5], ["M9", 18.25, 96.5], ["M9", 18.25, 100.5], ["M9", 18.25, 132.5], ["M9", 18.25, 136.5], ["M9", 18.25, 140.5], ["M9", 18.25, 172.5], ["M9", 18.25, 176.5], ["M9", 18.25, 180.5], ["M9", 18.25, 212.5], ["M9", 18.25, 216.5], ["M9", 18.25, 220.5], ["M9", 18.25, 252.5], ["M9", 18.25, 256.5], ["M9", 18.25, 260.5], ["M9", 38.25, 32.5], ["M9", 38.25, 36.5], ["M9", 38.25, 40.5], ["M9", 38.25, 72.5], ["M9", 38.25, 76.5], ["M9", 38.25, 80.5], ["M9", 38.25, 112.5], ["M9", 38.25, 116.5], ["M9", 38.25, 120.5], ["M9", 38.25, 152.5], ["M9", 38.25, 156.5], ["M9", 38.25, 160.5], ["M9", 38.25, 192.5], ["M9", 38.25, 196.5], ["M9", 38.25, 200.5], ["M9", 38.25, 232.5], ["M9", 38.25, 236.5], ["M9", 38.25, 240.5], ["M9", 38.25, 272.5], ["M9", 38.25, 276.5], ["M9", 38.25, 280.5], ["M9", 58.25, 12.5], ["M9", 58.25, 16.5], ["M9", 58.25, 20.5], ["M9", 58.25, 52.5], ["M9", 58.25, 56.5], ["M9", 58.25, 60.5], ["M9", 58.25, 92.5], ["M9", 58.25, 96.5], ["M9", 58.25, 100.5], ["M9", 58.25, 132.5], ["M9", 58.25, 136.5], ["M9", 58.25, 140.5], ["M9", 58.25, 172.5], ["M9", 58.25, 176.5], ["M9", 58.25, 180.5], ["M9", 58.25, 212.5], ["M9", 58.25, 216.5], ["M9", 58.25, 220.5], ["M9", 58.25, 252.5], ["M9", 58.25, 256.5], ["M9", 58.25, 260.5], ["M9", 78.25, 32.5], ["M9", 78.25, 36.5], ["M9", 78.25, 40.5], ["M9", 78.25, 72.5], ["M9", 78.25, 76.5], ["M9", 78.25, 80.5], ["M9", 78.25, 112.5], ["M9", 78.25, 116.5], ["M9", 78.25, 120.5], ["M9", 78.25, 152.5], ["M9", 78.25, 156.5], ["M9", 78.25, 160.5], ["M9", 78.25, 192.5], ["M9", 78.25, 196.5], ["M9", 78.25, 200.5], ["M9", 78.25, 232.5], ["M9", 78.25, 236.5], ["M9", 78.25, 240.5], ["M9", 78.25, 272.5], ["M9", 78.25, 276.5], ["M9", 78.25, 280.5], ["M9", 98.25, 12.5], ["M9", 98.25, 16.5], ["M9", 98.25, 20.5], ["M9", 98.25, 52.5], ["M9", 98.25, 56.5], ["M9", 98.25, 60.5], ["M9", 98.25, 92.5], ["M9", 98.25, 96.5], ["M9", 98.25, 100.5], ["M9", 98.25, 132.5], ["M9", 98.25, 136.5], ["M9", 98.25, 140.5], ["M9", 98.25, 172.5], ["M9", 98.25, 176.5], ["M9", 98.25, 180.5], ["M9", 98.25, 212.5], ["M9", 98.25, 216.5], ["M9", 98.25, 220.5], ["M9", 98.25, 252.5], ["M9", 98.25, 256.5], ["M9", 98.25, 260.5], ["M9", 118.25, 32.5], ["M9", 118.25, 36.5], ["M9", 118.25, 40.5], ["M9", 118.25, 72.5], ["M9", 118.25, 76.5], ["M9", 118.25, 80.5], ["M9", 118.25, 112.5], ["M9", 118.25, 116.5], ["M9", 118.25, 120.5], ["M9", 118.25, 152.5], ["M9", 118.25, 156.5], ["M9", 118.25, 160.5], ["M9", 118.25, 192.5], ["M9", 118.25, 196.5], ["M9", 118.25, 200.5], ["M9", 118.25, 232.5], ["M9", 118.25, 236.5], ["M9", 118.25, 240.5], ["M9", 118.25, 272.5], ["M9", 118.25, 276.5], ["M9", 118.25, 280.5], ["M9", 138.25, 12.5], ["M9", 138.25, 16.5], ["M9", 138.25, 20.5], ["M9", 138.25, 52.5], ["M9", 138.25, 56.5], ["M9", 138.25, 60.5], ["M9", 138.25, 92.5], ["M9", 138.25, 96.5], ["M9", 138.25, 100.5], ["M9", 138.25, 132.5], ["M9", 138.25, 136.5], ["M9", 138.25, 140.5], ["M9", 138.25, 172.5], ["M9", 138.25, 176.5], ["M9", 138.25, 180.5], ["M9", 138.25, 212.5], ["M9", 138.25, 216.5], ["M9", 138.25, 220.5], ["M9", 138.25, 252.5], ["M9", 138.25, 256.5], ["M9", 138.25, 260.5], ["M9", 158.25, 32.5], ["M9", 158.25, 36.5], ["M9", 158.25, 40.5], ["M9", 158.25, 72.5], ["M9", 158.25, 76.5], ["M9", 158.25, 80.5], ["M9", 158.25, 112.5], ["M9", 158.25, 116.5], ["M9", 158.25, 120.5], ["M9", 158.25, 152.5], ["M9", 158.25, 156.5], ["M9", 158.25, 160.5], ["M9", 158.25, 192.5], ["M9", 158.25, 196.5], ["M9", 158.25, 200.5], ["M9", 158.25, 232.5], ["M9", 158.25, 236.5], ["M9", 158.25, 240.5], ["M9", 158.25, 272.5], ["M9", 158.25, 276.5], ["M9", 158.25, 280.5], ["M9", 178.25, 12.5], ["M9", 178.25, 16.5], ["M9", 178.25, 20.5], ["M9", 178.25, 52.5], ["M9", 178.25, 56.5], ["M9", 178.25, 60.5], ["M9", 178.25, 92.5], ["M9", 178.25, 96.5], ["M9", 178.25, 100.5], ["M9", 178.25, 132.5], ["M9", 178.25, 136.5], ["M9", 178.25, 140.5], ["M9", 178.25, 172.5], ["M9", 178.25, 176.5], ["M9", 178.25, 180.5], ["M9", 178.25, 212.5], ["M9", 178.25, 216.5], ["M9", 178.25, 220.5], ["M9", 178.25, 252.5], ["M9", 178.25, 256.5], ["M9", 178.25, 260.5], ["M9", 198.25, 32.5], ["M9", 198.25, 36.5], ["M9", 198.25, 40.5], ["M9", 198.25, 72.5], ["M9", 198.25, 76.5], ["M9", 198.25, 80.5], ["M9", 198.25, 112.5], ["M9", 198.25, 116.5], ["M9", 198.25, 120.5], ["M9", 198.25, 152.5], ["M9", 198.25, 156.5], ["M9", 198.25, 160.5], ["M9", 198.25, 192.5], ["M9", 198.25, 196.5], ["M9", 198.25, 200.5], ["M9", 198.25, 232.5], ["M9", 198.25, 236.5], ["M9", 198.25, 240.5], ["M9", 198.25, 272.5], ["M9", 198.25, 276.5], ["M9", 198.25, 280.5], ["M9", 218.25, 12.5], ["M9", 218.25, 16.5], ["M9", 218.25, 20.5], ["M9", 218.25, 52.5], ["M9", 218.25, 56.5], ["M9", 218.25, 60.5], ["M9", 218.25, 92.5], ["M9", 218.25, 96.5], ["M9", 218.25, 100.5], ["M9", 218.25, 132.5], ["M9", 218.25, 136.5], ["M9", 218.25, 140.5], ["M9", 218.25, 172.5], ["M9", 218.25, 176.5], ["M9", 218.25, 180.5], ["M9", 218.25, 212.5], ["M9", 218.25, 216.5], ["M9", 218.25, 220.5], ["M9", 218.25, 252.5], ["M9", 218.25, 256.5], ["M9", 218.25, 260.5], ["M9", 238.25, 32.5], ["M9", 238.25, 36.5], ["M9", 238.25, 40.5], ["M9", 238.25, 72.5], ["M9", 238.25, 76.5], ["M9", 238.25, 80.5], ["M9", 238.25, 112.5], ["M9", 238.25, 116.5], ["M9", 238.25, 120.5], ["M9", 238.25, 152.5], ["M9", 238.25, 156.5], ["M9", 238.25, 160.5], ["M9", 238.25, 192.5], ["M9", 238.25, 196.5], ["M9", 238.25, 200.5], ["M9", 238.25, 232.5], ["M9", 238.25, 236.5], ["M9", 238.25, 240.5], ["M9", 238.25, 272.5], ["M9", 238.25, 276.5], ["M9", 238.25, 280.5], ["M9", 258.25, 12.5], ["M9", 258.25, 16.5], ["M9", 258.25, 20.5], ["M9", 258.25, 52.5], ["M9", 258.25, 56.5], ["M9", 258.25, 60.5], ["M9", 258.25, 92.5], ["M9", 258.25, 96.5], ["M9", 258.25, 100.5], ["M9", 258.25, 132.5], ["M9", 258.25, 136.5], ["M9", 258.25, 140.5], ["M9", 258.25, 172.5], ["M9", 258.25, 176.5], ["M9", 258.25, 180.5], ["M9", 258.25, 212.5], ["M9", 258.25, 216.5], ["M9", 258.25, 220.5], ["M9", 258.25, 252.5], ["M9", 258.25, 256.5], ["M9", 258.25, 260.5], ["M9", 278.25, 32.5], ["M9", 278.25, 36.5], ["M9", 278.25, 40.5], ["M9", 278.25, 72.5], ["M9", 278.25, 76.5], ["M9", 278.25, 80.5], ["M9", 278.25, 112.5], ["M9", 278.25, 116.5], ["M9", 278.25, 120.5], ["M9", 278.25, 152.5], ["M9", 278.25, 156.5], ["M9", 278.25, 160.5], ["M9", 278.25, 192.5], ["M9", 278.25, 196.5], ["M9", 278.25, 200.5], ["M9", 278.25, 232.5], ["M9", 278.25, 236.5], ["M9", 278.25, 240.5], ["M9", 278.25, 272.5], ["M9", 278.25, 276.5], ["M9", 278.25, 280.5], ["M9", 298.25, 12.5], ["M9", 298.25, 16.5], ["M9", 298.25, 20.5], ["M9", 298.25, 52.5], ["M9", 298.25, 56.5], ["M9", 298.25, 60.5], ["M9", 298.25, 92.5], ["M9", 298.25, 96.5], ["M9", 298.25, 100.5], ["M9", 298.25, 132.5], ["M9", 298.25, 136.5], ["M9", 298.25, 140.5], ["M9", 298.25, 172.5], ["M9", 298.25, 176.5], ["M9", 298.25, 180.5], ["M9", 298.25, 212.5], ["M9", 298.25, 216.5], ["M9", 298.25, 220.5], ["M9", 298.25, 252.5], ["M9", 298.25, 256.5], ["M9", 298.25, 260.5], ["M9", 318.25, 32.5], ["M9", 318.25, 36.5], ["M9", 318.25, 40.5], ["M9", 318.25, 72.5], ["M9", 318.25, 76.5], ["M9", 318.25, 80.5], ["M9", 318.25, 112.5], ["M9", 318.25, 116.5], ["M9", 318.25, 120.5], ["M9", 318.25, 152.5], ["M9", 318.25, 156.5], ["M9", 318.25, 160.5], ["M9", 318.25, 192.5], ["M9", 318.25, 196.5], ["M9", 318.25, 200.5], ["M9", 318.25, 232.5], ["M9", 318.25, 236.5], ["M9", 318.25, 240.5], ["M9", 318.25, 272.5], ["M9", 318.25, 276.5], ["M9", 318.25, 280.5], ["M9", 338.25, 12.5], ["M9", 338.25, 16.5], ["M9", 338.25, 20.5], ["M9", 338.25, 52.5], ["M9", 338.25, 56.5], ["M9", 338.25, 60.5], ["M9", 338.25, 92.5], ["M9", 338.25, 96.5], ["M9", 338.25, 100.5], ["M9", 338.25, 132.5], ["M9", 338.25, 136.5], ["M9", 338.25, 140.5], ["M9", 338.25, 172.5], ["M9", 338.25, 176.5], ["M9", 338.25, 180.5], ["M9", 338.25, 212.5], ["M9", 338.25, 216.5], ["M9", 338.25, 220.5], ["M9", 338.25, 252.5], ["M9", 338.25, 256.5], ["M9", 338.25, 260.5], ["M9", 358.25, 32.5], ["M9", 358.25, 36.5], ["M9", 358.25, 40.5], ["M9", 358.25, 72.5], ["M9", 358.25, 76.5], ["M9", 358.25, 80.5], ["M9", 358.25, 112.5], ["M9", 358.25, 116.5], ["M9", 358.25, 120.5], ["M9", 358.25, 152.5], ["M9", 358.25, 156.5], ["M9", 358.25, 160.5], ["M9", 358.25, 192.5], ["M9", 358.25, 196.5], ["M9", 358.25, 200.5], ["M9", 358.25, 232.5], ["M9", 358.25, 236.5], ["M9", 358.25, 240.5], ["M9", 358.25, 272.5], ["M9", 358.25, 276.5], ["M9", 358.25, 280.5], ["M9", 378.25, 12.5], ["M9", 378.25, 16.5], ["M9", 378.25, 20.5], ["M9", 378.25, 52.5], ["M9", 378.25, 56.5], ["M9", 378.25, 60.5], ["M9", 378.25, 92.5], ["M9", 378.25, 96.5], ["M9", 378.25, 100.5], ["M9", 378.25, 132.5], ["M9", 378.25, 136.5], ["M9", 378.25, 140.5], ["M9", 378.25, 172.5], ["M9", 378.25, 176.5], ["M9", 378.25, 180.5], ["M9", 378.25, 212.5], ["M9", 378.25, 216.5], ["M9", 378.25, 220.5], ["M9", 378.25, 252.5], ["M9", 378.25, 256.5], ["M9", 378.25, 260.5], ["M9", 398.25, 32.5], ["M9", 398.25, 36.5], ["M9", 398.25, 40.5], ["M9", 398.25, 72.5], ["M9", 398.25, 76.5], ["M9", 398.25, 80.5], ["M9", 398.25, 112.5], ["M9", 398.25, 116.5], ["M9", 398.25, 120.5], ["M9", 398.25, 152.5], ["M9", 398.25, 156.5], ["M9", 398.25, 160.5], ["M9", 398.25, 192.5], ["M9", 398.25, 196.5], ["M9", 398.25, 200.5], ["M9", 398.25, 232.5], ["M9", 398.25, 236.5], ["M9", 398.25, 240.5], ["M9", 398.25, 272.5], ["M9", 398.25, 276.5], ["M9", 398.25, 280.5], ["M9", 418.25, 12.5], ["M9", 418.25, 16.5], ["M9", 418.25, 20.5], ["M9", 418.25, 52.5], ["M9", 418.25, 56.5], ["M9", 418.25, 60.5], ["M9", 418.25, 92.5], ["M9", 418.25, 96.5], ["M9", 418.25, 100.5], ["M9", 418.25, 132.5], ["M9", 418.25, 136.5], ["M9", 418.25, 140.5], ["M9", 418.25, 172.5], ["M9", 418.25, 176.5], ["M9", 418.25, 180.5], ["M9", 418.25, 212.5], ["M9", 418.25, 216.5], ["M9", 418.25, 220.5], ["M9", 418.25, 252.5], ["M9", 418.25, 256.5], ["M9", 418.25, 260.5]]
-sources.VSS = [["M9", 21.25, 32.5], ["M9", 21.25, 36.5], ["M9", 21.25, 40.5], ["M9", 21.25, 72.5], ["M9", 21.25, 76.5], ["M9", 21.25, 80.5], ["M9", 21.25, 112.5], ["M9", 21.25, 116.5], ["M9", 21.25, 120.5], ["M9", 21.25, 152.5], ["M9", 21.25, 156.5], ["M9", 21.25, 160.5], ["M9", 21.25, 192.5], ["M9", 21.25, 196.5], ["M9", 21.25, 200.5], ["M9", 21.25, 232.5], ["M9", 21.25, 236.5], ["M9", 21.25, 240.5], ["M9", 21.25, 272.5], ["M9", 21.25, 276.5], ["M9", 21.25, 280.5], ["M9", 41.25, 12.5], ["M9", 41.25, 16.5], ["M9", 41.25, 20.5], ["M9", 41.25, 52.5], ["M9", 41.25, 56.5], ["M9", 41.25, 60.5], ["M9", 41.25, 92.5], ["M9", 41.25, 96.5], ["M9", 41.25, 100.5], ["M9", 41.25, 132.5], ["M9", 41.25, 136.5], ["M9", 41.25, 140.5], ["M9", 41.25, 172.5], ["M9", 41.25, 176.5], ["M9", 41.25, 180.5], ["M9", 41.25, 212.5], ["M9", 41.25, 216.5], ["M9", 41.25, 220.5], ["M9", 41.25, 252.5], ["M9", 41.25, 256.5], ["M9", 41.25, 260.5], ["M9", 61.25, 32.5], ["M9", 61.25, 36.5], ["M9", 61.25, 40.5], ["M9", 61.25, 72.5], ["M9", 61.25, 76.5], ["M9", 61.25, 80.5], ["M9", 61.25, 112.5], ["M9", 61.25, 116.5], ["M9", 61.25, 120.5], ["M9", 61.25, 152.5], ["M9", 61.25, 156.5], ["M9", 61.25, 160.5], ["M9", 61.25, 192.5], ["M9", 61.25, 196.5], ["M9", 61.25, 200.5], ["M9", 61.25, 232.5], ["M9", 61.25, 236.5], ["M9", 61.25, 240.5], ["M9", 61.25, 272.5], ["M9", 61.25, 276.5], ["M9", 61.25, 280.5], ["M9", 81.25, 12.5], ["M9", 81.25, 16.5], ["M9", 81.25, 20.5], ["M9", 81.25, 52.5], ["M9", 81.25, 56.5], ["M9", 81.25, 60.5], ["M9", 81.25, 92.5], ["M9", 81.25, 96.5], ["M9", 81.25, 100.5], ["M9", 81.25, 132.5], ["M9", 81.25, 136.5], ["M9", 81.25, 140.5], ["M9", 81.25, 172.5], ["M9", 81.25, 176.5], ["M9", 81.25, 180.5], ["M9", 81.25, 212.5], ["M9", 81.25, 216.5], ["M9", 81.25, 220.5], ["M9", 81.25, 252.5], ["M9", 81.25, 256.5], ["M9", 81.25, 260.5], ["M9", 101.25, 32.5], ["M9", 101.25, 36.5], ["M9", 101.25, 40.5], ["M9", 101.25, 72.5], ["M9", 101.25, 76.5], ["M9", 101.25, 80.5], ["M9", 101.25, 112.5], ["M9", 101.25, 116.5], ["M9", 101.25, 120.5], ["M9", 101.25, 152.5], ["M9", 101.25, 156.5], ["M9", 101.25, 160.5], ["M9", 101.25, 192.5], ["M9", 101.25, 196.5], ["M9", 101.25, 200.5], ["M9", 101.25, 232.5], ["M9", 101.25, 236.5], ["M9", 101.25, 240.5], ["M9", 101.25, 272.5], ["M9", 101.25, 276.5], ["M9", 101.25, 280.5], ["M9", 121.25, 12.5], ["M9", 121.25, 16.5], ["M9", 121.25, 20.5], ["M9", 121.25, 52.5], ["M9", 121.25, 56.5], ["M9", 121.25, 60.5], ["M9", 121.25, 92.5], ["M9", 121.25, 96.5], ["M9", 121.25, 100.5], ["M9", 121.25, 132.5], ["M9", 121.25, 136.5], ["M9", 121.25, 140.5], ["M9", 121.25, 172.5], ["M9", 121.25, 176.5], ["M9", 121.25, 180.5], ["M9", 121.25, 212.5], ["M9", 121.25, 216.5], ["M9", 121.25, 220.5], ["M9", 121.25, 252.5], ["M9", 121.25, 256.5], ["M9", 121.25, 260.5], ["M9", 141.25, 32.5], ["M9", 141.25, 36.5], ["M9", 141.25, 40.5], ["M9", 141.25, 72.5], ["M9", 141.25, 76.5], ["M9", 141.25, 80.5], ["M9", 141.25, 112.5], ["M9", 141.25, 116.5], ["M9", 141.25, 120.5], ["M9", 141.25, 152.5], ["M9", 141.25, 156.5], ["M9", 141.25, 160.5], ["M9", 141.25, 192.5], ["M9", 141.25, 196.5], ["M9", 141.25, 200.5], ["M9", 141.25, 232.5], ["M9", 141.25, 236.5], ["M9", 141.25, 240.5], ["M9", 141.25, 272.5], ["M9", 141.25, 276.5], ["M9", 141.25, 280.5], ["M9", 161.25, 12.5], ["M9", 161.25, 16.5], ["M9", 161.25, 20.5], ["M9", 161.25, 52.5], ["M9", 161.25, 56.5], ["M9", 161.25, 60.5], ["M9", 161.25, 92.5], ["M9", 161.25, 96.5], ["M9", 161.25, 100.5], ["M9", 161.25, 132.5], ["M9", 161.25, 136.5], ["M9", 161.25, 140.5], ["M9", 161.25, 172.5], ["M9", 161.25, 176.5], ["M9", 161.25, 180.5], ["M9", 161.25, 212.5], ["M9", 161.25, 216.5], ["M9", 161.25, 220.5], ["M9", 161.25, 252.5], ["M9", 161.25, 256.5], ["M9", 161.25, 260.5], ["M9", 181.25, 32.5], ["M9", 181.25, 36.5], ["M9", 181.25, 40.5], ["M9", 181.25, 72.5], ["M9", 181.25, 76.5], ["M9", 181.25, 80.5], ["M9", 181.25, 112.5], ["M9", 181.25, 116.5], ["M9", 181.25, 120.5], ["M9", 181.25, 152.5], ["M9", 181.25, 156.5], ["M9", 181.25, 160.5], ["M9", 181.25, 192.5], ["M9", 181.25, 196.5], ["M9", 181.25, 200.5], ["M9", 181.25, 232.5], ["M9", 181.25, 236.5], ["M9", 181.25, 240.5], ["M9", 181.25, 272.5], ["M9", 181.25, 276.5], ["M9", 181.25, 280.5], ["M9", 201.25, 12.5], ["M9", 201.25, 16.5], ["M9", 201.25, 20.5], ["M9", 201.25, 52.5], ["M9", 201.25, 56.5], ["M9", 201.25, 60.5], ["M9", 201.25, 92.5], ["M9", 201.25, 96.5], ["M9", 201.25, 100.5], ["M9", 201.25, 132.5], ["M9", 201.25, 136.5], ["M9", 201.25, 140.5], ["M9", 201.25, 172.5], ["M9", 201.25, 176.5], ["M9", 201.25, 180.5], ["M9", 201.25, 212.5], ["M9", 201.25, 216.5], ["M9", 201.25, 220.5], ["M9", 201.25, 252.5], ["M9", 201.25, 256.5], ["M9", 201.25, 260.5], ["M9", 221.25, 32.5], ["M9", 221.25, 36.5], ["M9", 221.25, 40.5], ["M9", 221.25, 72.5], ["M9", 221.25, 76.5], ["M9", 221.25, 80.5], ["M9", 221.25, 112.5], ["M9", 221.25, 116.5], ["M9", 221.25, 120.5], ["M9", 221.25, 152.5], ["M9", 221.25, 156.5], ["M9", 221.25, 160.5], ["M9", 221.25, 192.5], ["M9", 221.25, 196.5], ["M9", 221.25, 200.5], ["M9", 221.25, 232.5], ["M9", 221.25, 236.5], ["M9", 221.25, 240.5], ["M9", 221.25, 272.5], ["M9", 221.25, 276.5], ["M9", 221.25, 280.5], ["M9", 241.25, 12.5], ["M9", 241.25, 16.5], ["M9", 241.25, 20.5], ["M9", 241.25, 52.5], ["M9", 241.25, 56.5], ["M9", 241.25, 60.5], ["M9", 241.25, 92.5], ["M9", 241.25, 96.5], ["M9", 241.25, 100.5], ["M9", 241.25, 132.5], ["M9", 241.25, 136.5], ["M9", 241.25, 140.5], ["M9", 241.25, 172.5], ["M9", 241.25, 176.5], ["M9", 241.25, 180.5], ["M9", 241.25, 212.5], ["M9", 241.25, 216.5], ["M9", 241.25, 220.5], ["M9", 241.25, 252.5], ["M9", 241.25, 256.5], ["M9", 241.25, 260.5], ["M9", 261.25, 32.5], ["M9", 261.25, 36.5], ["M9", 261.25, 40.5], ["M9", 261.25, 72.5], ["M9", 261.25, 76.5], ["M9", 261.25, 80.5], ["M9", 261.25, 112.5], ["M9", 261.25, 116.5], ["M9", 261.25, 120.5], ["M9", 261.25, 152.5], ["M9", 261.25, 156.5], ["M9", 261.25, 160.5], ["M9", 261.25, 192.5], ["M9", 261.25, 196.5], ["M9", 261.25, 200.5], ["M9", 261.25, 232.5], ["M9", 261.25, 236.5], ["M9", 261.25, 240.5], ["M9", 261.25, 272.5], ["M9", 261.25, 276.5], ["M9", 261.25, 280.5], ["M9", 281.25, 12.5], ["M9", 281.25, 16.5], ["M9", 281.25, 20.5], ["M9", 281.25, 52.5], ["M9", 281.25, 56.5], ["M9", 281.25, 60.5], ["M9", 281.25, 92.5], ["M9", 281.25, 96.5], ["M9", 281.25, 100.5], ["M9", 281.25, 132.5], ["M9", 281.25, 136.5], ["M9", 281.25, 140.5], ["M9", 281.25, 172.5], ["M9", 281.25, 176.5], ["M9", 281.25, 180.5], ["M9", 281.25, 212.5], ["M9", 281.25, 216.5], ["M9", 281.25, 220.5], ["M9", 281.25, 252.5], ["M9", 281.25, 256.5], ["M9", 281.25, 260.5], ["M9", 301.25, 32.5], ["M9", 301.25, 36.5], ["M9", 301.25, 40.5], ["M9", 301.25, 72.5], ["M9", 301.25, 76.5], ["M9", 301.25, 80.5], ["M9", 301.25, 112.5], ["M9", 301.25, 116.5], ["M9", 301.25, 120.5], ["M9", 301.25, 152.5], ["M9", 301.25, 156.5], ["M9", 301.25, 160.5], ["M9", 301.25, 192.5], ["M9", 301.25, 196.5], ["M9", 301.25, 200.5], ["M9", 301.25, 232.5], ["M9", 301.25, 236.5], ["M9", 301.25, 240.5], ["M9", 301.25, 272.5], ["M9", 301.25, 276.5], ["M9", 301.25, 280.5], ["M9", 321.25, 12.5], ["M9", 321.25, 16.5], ["M9", 321.25, 20.5], ["M9", 321.25, 52.5], ["M9", 321.25, 56.5], ["M9", 321.25, 60.5], ["M9", 321.25, 92.5], ["M9", 321.25, 96.5], ["M9", 321.25, 100.5], ["M9", 321.25, 132.5], ["M9", 321.25, 136.5], ["M9", 321.25, 140.5], ["M9", 321.25, 172.5], ["M9", 321.25, 176.5], ["M9", 321.25, 180.5], ["M9", 321.25, 212.5], ["M9", 321.25, 216.5], ["M9", 321.25, 220.5], ["M9", 321.25, 252.5], ["M9", 321.25, 256.5], ["M9", 321.25, 260.5], ["M9", 341.25, 32.5], ["M9", 341.25, 36.5], ["M9", 341.25, 40.5], ["M9", 341.25, 72.5], ["M9", 341.25, 76.5], ["M9", 341.25, 80.5], ["M9", 341.25, 112.5], ["M9", 341.25, 116.5], ["M9", 341.25, 120.5], ["M9", 341.25, 152.5], ["M9", 341.25, 156.5], ["M9", 341.25, 160.5], ["M9", 341.25, 192.5], ["M9", 341.25, 196.5], ["M9", 341.25, 200.5], ["M9", 341.25, 232.5], ["M9", 341.25, 236.5], ["M9", 341.25, 240.5], ["M9", 341.25, 272.5], ["M9", 341.25, 276.5], ["M9", 341.25, 280.5], ["M9", 361.25, 12.5], ["M9", 361.25, 16.5], ["M9", 361.25, 20.5], ["M9", 361.25, 52.5], ["M9", 361.25, 56.5], ["M9", 361.25, 60.5], ["M9", 361.25, 92.5], ["M9", 361.25, 96.5], ["M9", 361.25, 100.5], ["M9", 361.25, 132.5], ["M9", 361.25, 136.5], ["M9", 361.25, 140.5], ["M9", 361.25, 172.5], ["M9", 361.25, 176.5], ["M9", 361.25, 180.5], ["M9", 361.25, 212.5], ["M9", 361.25, 216.5], ["M9", 361.25, 220.5], ["M9", 361.25, 252.5], ["M9", 361.25, 256.5], ["M9", 361.25, 260.5], ["M9", 381.25, 32.5], ["M9", 381.25, 36.5], ["M9", 381.25, 40.5], ["M9", 381.25, 72.5], ["M9", 381.25, 76.5], ["M9", 381.25, 80.5], ["M9", 381.25, 112.5], ["M9", 381.25, 116.5], ["M9", 381.25, 120.5], ["M9", 381.25, 152.5], ["M9", 381.25, 156.5], ["M9", 381.25, 160.5], ["M9", 381.25, 192.5], ["M9", 381.25, 196.5], ["M9", 381.25, 200.5], ["M9", 381.25, 232.5], ["M9", 381.25, 236.5], ["M9", 381.25, 240.5], ["M9", 381.25, 272.5], ["M9", 381.25, 276.5], ["M9", 381.25, 280.5], ["M9", 401.25, 12.5], ["M9", 401.25, 16.5], ["M9", 401.25, 20.5], ["M9", 401.25, 52.5], ["M9", 401.25, 56.5], ["M9", 401.25, 60.5], ["M9", 401.25, 92.5], ["M9", 401.25, 96.5], ["M9", 401.25, 100.5], ["M9", 401.25, 132.5], ["M9", 401.25, 136.5], ["M9", 401.25, 140.5], ["M9", 401.25, 172.5], ["M9", 401.25, 176.5], ["M9", 401.25, 180.5], ["M9", 401.25, 212.5], ["M9", 401.25, 216.5], ["M9", 401.25, 220.5], ["M9", 401.25, 252.5], ["M9", 401.25, 256.5], ["M9", 401.25, 260.5], ["M9", 421.25, 32.5], ["M9", 421.25, 36.5], ["M9", 421.25, 40.5], ["M9", 421.25, 72.5], ["M9", 421.25, 76.5], ["M9", 421.25, 80.5], ["M9", 421.25, 112.5], ["M9", 421.25, 116.5], ["M9", 421.25, 120.5], ["M9", 421.25, 152.5], ["M9", 421.25, 156.5], ["M9", 421.25, 160.5], ["M9", 421.25, 192.5], ["M9", 421.25, 196.5], ["M9", 421.25, 200.5], ["M9", 421.25, 232.5], ["M9", 421.25, 236.5], ["M9", 421.25, 240.5], ["M9", 421.25, 272.5], ["M9", 421.25, 276.5], ["M9", 421.25, 280.5]]
+sources.VDD = [["M9", 14.5, 13.333], ["M9", 14.5, 17.333], ["M9", 14.5, 21.333], ["M9", 14.5, 53.333], ["M9", 14.5, 57.333], ["M9", 14.5, 61.333], ["M9", 14.5, 93.333], ["M9", 14.5, 97.333], ["M9", 14.5, 101.333], ["M9", 14.5, 133.333], ["M9", 14.5, 137.333], ["M9", 14.5, 141.333], ["M9", 14.5, 173.333], ["M9", 14.5, 177.333], ["M9", 14.5, 181.333], ["M9", 14.5, 213.333], ["M9", 14.5, 217.333], ["M9", 14.5, 221.333], ["M9", 14.5, 253.333], ["M9", 14.5, 257.333], ["M9", 14.5, 261.333], ["M9", 34.5, 33.333], ["M9", 34.5, 37.333], ["M9", 34.5, 41.333], ["M9", 34.5, 73.333], ["M9", 34.5, 77.333], ["M9", 34.5, 81.333], ["M9", 34.5, 113.333], ["M9", 34.5, 117.333], ["M9", 34.5, 121.333], ["M9", 34.5, 153.333], ["M9", 34.5, 157.333], ["M9", 34.5, 161.333], ["M9", 34.5, 193.333], ["M9", 34.5, 197.333], ["M9", 34.5, 201.333], ["M9", 34.5, 233.333], ["M9", 34.5, 237.333], ["M9", 34.5, 241.333], ["M9", 54.5, 13.333], ["M9", 54.5, 17.333], ["M9", 54.5, 21.333], ["M9", 54.5, 53.333], ["M9", 54.5, 57.333], ["M9", 54.5, 61.333], ["M9", 54.5, 93.333], ["M9", 54.5, 97.333], ["M9", 54.5, 101.333], ["M9", 54.5, 133.333], ["M9", 54.5, 137.333], ["M9", 54.5, 141.333], ["M9", 54.5, 173.333], ["M9", 54.5, 177.333], ["M9", 54.5, 181.333], ["M9", 54.5, 213.333], ["M9", 54.5, 217.333], ["M9", 54.5, 221.333], ["M9", 54.5, 253.333], ["M9", 54.5, 257.333], ["M9", 54.5, 261.333], ["M9", 74.5, 33.333], ["M9", 74.5, 37.333], ["M9", 74.5, 41.333], ["M9", 74.5, 73.333], ["M9", 74.5, 77.333], ["M9", 74.5, 81.333], ["M9", 74.5, 113.333], ["M9", 74.5, 117.333], ["M9", 74.5, 121.333], ["M9", 74.5, 153.333], ["M9", 74.5, 157.333], ["M9", 74.5, 161.333], ["M9", 74.5, 193.333], ["M9", 74.5, 197.333], ["M9", 74.5, 201.333], ["M9", 74.5, 233.333], ["M9", 74.5, 237.333], ["M9", 74.5, 241.333], ["M9", 94.5, 13.333], ["M9", 94.5, 17.333], ["M9", 94.5, 21.333], ["M9", 94.5, 53.333], ["M9", 94.5, 57.333], ["M9", 94.5, 61.333], ["M9", 94.5, 93.333], ["M9", 94.5, 97.333], ["M9", 94.5, 101.333], ["M9", 94.5, 133.333], ["M9", 94.5, 137.333], ["M9", 94.5, 141.333], ["M9", 94.5, 173.333], ["M9", 94.5, 177.333], ["M9", 94.5, 181.333], ["M9", 94.5, 213.333], ["M9", 94.5, 217.333], ["M9", 94.5, 221.333], ["M9", 94.5, 253.333], ["M9", 94.5, 257.333], ["M9", 94.5, 261.333], ["M9", 114.5, 33.333], ["M9", 114.5, 37.333], ["M9", 114.5, 41.333], ["M9", 114.5, 73.333], ["M9", 114.5, 77.333], ["M9", 114.5, 81.333], ["M9", 114.5, 113.333], ["M9", 114.5, 117.333], ["M9", 114.5, 121.333], ["M9", 114.5, 153.333], ["M9", 114.5, 157.333], ["M9", 114.5, 161.333], ["M9", 114.5, 193.333], ["M9", 114.5, 197.333], ["M9", 114.5, 201.333], ["M9", 114.5, 233.333], ["M9", 114.5, 237.333], ["M9", 114.5, 241.333], ["M9", 134.5, 13.333], ["M9", 134.5, 17.333], ["M9", 134.5, 21.333], ["M9", 134.5, 53.333], ["M9", 134.5, 57.333], ["M9", 134.5, 61.333], ["M9", 134.5, 93.333], ["M9", 134.5, 97.333], ["M9", 134.5, 101.333], ["M9", 134.5, 133.333], ["M9", 134.5, 137.333], ["M9", 134.5, 141.333], ["M9", 134.5, 173.333], ["M9", 134.5, 177.333], ["M9", 134.5, 181.333], ["M9", 134.5, 213.333], ["M9", 134.5, 217.333], ["M9", 134.5, 221.333], ["M9", 134.5, 253.333], ["M9", 134.5, 257.333], ["M9", 134.5, 261.333], ["M9", 154.5, 33.333], ["M9", 154.5, 37.333], ["M9", 154.5, 41.333], ["M9", 154.5, 73.333], ["M9", 154.5, 77.333], ["M9", 154.5, 81.333], ["M9", 154.5, 113.333], ["M9", 154.5, 117.333], ["M9", 154.5, 121.333], ["M9", 154.5, 153.333], ["M9", 154.5, 157.333], ["M9", 154.5, 161.333], ["M9", 154.5, 193.333], ["M9", 154.5, 197.333], ["M9", 154.5, 201.333], ["M9", 154.5, 233.333], ["M9", 154.5, 237.333], ["M9", 154.5, 241.333], ["M9", 174.5, 13.333], ["M9", 174.5, 17.333], ["M9", 174.5, 21.333], ["M9", 174.5, 53.333], ["M9", 174.5, 57.333], ["M9", 174.5, 61.333], ["M9", 174.5, 93.333], ["M9", 174.5, 97.333], ["M9", 174.5, 101.333], ["M9", 174.5, 133.333], ["M9", 174.5, 137.333], ["M9", 174.5, 141.333], ["M9", 174.5, 173.333], ["M9", 174.5, 177.333], ["M9", 174.5, 181.333], ["M9", 174.5, 213.333], ["M9", 174.5, 217.333], ["M9", 174.5, 221.333], ["M9", 174.5, 253.333], ["M9", 174.5, 257.333], ["M9", 174.5, 261.333], ["M9", 194.5, 33.333], ["M9", 194.5, 37.333], ["M9", 194.5, 41.333], ["M9", 194.5, 73.333], ["M9", 194.5, 77.333], ["M9", 194.5, 81.333], ["M9", 194.5, 113.333], ["M9", 194.5, 117.333], ["M9", 194.5, 121.333], ["M9", 194.5, 153.333], ["M9", 194.5, 157.333], ["M9", 194.5, 161.333], ["M9", 194.5, 193.333], ["M9", 194.5, 197.333], ["M9", 194.5, 201.333], ["M9", 194.5, 233.333], ["M9", 194.5, 237.333], ["M9", 194.5, 241.333], ["M9", 214.5, 13.333], ["M9", 214.5, 17.333], ["M9", 214.5, 21.333], ["M9", 214.5, 53.333], ["M9", 214.5, 57.333], ["M9", 214.5, 61.333], ["M9", 214.5, 93.333], ["M9", 214.5, 97.333], ["M9", 214.5, 101.333], ["M9", 214.5, 133.333], ["M9", 214.5, 137.333], ["M9", 214.5, 141.333], ["M9", 214.5, 173.333], ["M9", 214.5, 177.333], ["M9", 214.5, 181.333], ["M9", 214.5, 213.333], ["M9", 214.5, 217.333], ["M9", 214.5, 221.333], ["M9", 214.5, 253.333], ["M9", 214.5, 257.333], ["M9", 214.5, 261.333], ["M9", 234.5, 33.333], ["M9", 234.5, 37.333], ["M9", 234.5, 41.333], ["M9", 234.5, 73.333], ["M9", 234.5, 77.333], ["M9", 234.5, 81.333], ["M9", 234.5, 113.333], ["M9", 234.5, 117.333], ["M9", 234.5, 121.333], ["M9", 234.5, 153.333], ["M9", 234.5, 157.333], ["M9", 234.5, 161.333], ["M9", 234.5, 193.333], ["M9", 234.5, 197.333], ["M9", 234.5, 201.333], ["M9", 234.5, 233.333], ["M9", 234.5, 237.333], ["M9", 234.5, 241.333], ["M9", 254.5, 13.333], ["M9", 254.5, 17.333], ["M9", 254.5, 21.333], ["M9", 254.5, 53.333], ["M9", 254.5, 57.333], ["M9", 254.5, 61.333], ["M9", 254.5, 93.333], ["M9", 254.5, 97.333], ["M9", 254.5, 101.333], ["M9", 254.5, 133.333], ["M9", 254.5, 137.333], ["M9", 254.5, 141.333], ["M9", 254.5, 173.333], ["M9", 254.5, 177.333], ["M9", 254.5, 181.333], ["M9", 254.5, 213.333], ["M9", 254.5, 217.333], ["M9", 254.5, 221.333], ["M9", 254.5, 253.333], ["M9", 254.5, 257.333], ["M9", 254.5, 261.333], ["M9", 274.5, 33.333], ["M9", 274.5, 37.333], ["M9", 274.5, 41.333], ["M9", 274.5, 73.333], ["M9", 274.5, 77.333], ["M9", 274.5, 81.333], ["M9", 274.5, 113.333], ["M9", 274.5, 117.333], ["M9", 274.5, 121.333], ["M9", 274.5, 153.333], ["M9", 274.5, 157.333], ["M9", 274.5, 161.333], ["M9", 274.5, 193.333], ["M9", 274.5, 197.333], ["M9", 274.5, 201.333], ["M9", 274.5, 233.333], ["M9", 274.5, 237.333], ["M9", 274.5, 241.333], ["M9", 294.5, 13.333], ["M9", 294.5, 17.333], ["M9", 294.5, 21.333], ["M9", 294.5, 53.333], ["M9", 294.5, 57.333], ["M9", 294.5, 61.333], ["M9", 294.5, 93.333], ["M9", 294.5, 97.333], ["M9", 294.5, 101.333], ["M9", 294.5, 133.333], ["M9", 294.5, 137.333], ["M9", 294.5, 141.333], ["M9", 294.5, 173.333], ["M9", 294.5, 177.333], ["M9", 294.5, 181.333], ["M9", 294.5, 213.333], ["M9", 294.5, 217.333], ["M9", 294.5, 221.333], ["M9", 294.5, 253.333], ["M9", 294.5, 257.333], ["M9", 294.5, 261.333], ["M9", 314.5, 33.333], ["M9", 314.5, 37.333], ["M9", 314.5, 41.333], ["M9", 314.5, 73.333], ["M9", 314.5, 77.333], ["M9", 314.5, 81.333], ["M9", 314.5, 113.333], ["M9", 314.5, 117.333], ["M9", 314.5, 121.333], ["M9", 314.5, 153.333], ["M9", 314.5, 157.333], ["M9", 314.5, 161.333], ["M9", 314.5, 193.333], ["M9", 314.5, 197.333], ["M9", 314.5, 201.333], ["M9", 314.5, 233.333], ["M9", 314.5, 237.333], ["M9", 314.5, 241.333], ["M9", 334.5, 13.333], ["M9", 334.5, 17.333], ["M9", 334.5, 21.333], ["M9", 334.5, 53.333], ["M9", 334.5, 57.333], ["M9", 334.5, 61.333], ["M9", 334.5, 93.333], ["M9", 334.5, 97.333], ["M9", 334.5, 101.333], ["M9", 334.5, 133.333], ["M9", 334.5, 137.333], ["M9", 334.5, 141.333], ["M9", 334.5, 173.333], ["M9", 334.5, 177.333], ["M9", 334.5, 181.333], ["M9", 334.5, 213.333], ["M9", 334.5, 217.333], ["M9", 334.5, 221.333], ["M9", 334.5, 253.333], ["M9", 334.5, 257.333], ["M9", 334.5, 261.333], ["M9", 354.5, 33.333], ["M9", 354.5, 37.333], ["M9", 354.5, 41.333], ["M9", 354.5, 73.333], ["M9", 354.5, 77.333], ["M9", 354.5, 81.333], ["M9", 354.5, 113.333], ["M9", 354.5, 117.333], ["M9", 354.5, 121.333], ["M9", 354.5, 153.333], ["M9", 354.5, 157.333], ["M9", 354.5, 161.333], ["M9", 354.5, 193.333], ["M9", 354.5, 197.333], ["M9", 354.5, 201.333], ["M9", 354.5, 233.333], ["M9", 354.5, 237.333], ["M9", 354.5, 241.333], ["M9", 374.5, 13.333], ["M9", 374.5, 17.333], ["M9", 374.5, 21.333], ["M9", 374.5, 53.333], ["M9", 374.5, 57.333], ["M9", 374.5, 61.333], ["M9", 374.5, 93.333], ["M9", 374.5, 97.333], ["M9", 374.5, 101.333], ["M9", 374.5, 133.333], ["M9", 374.5, 137.333], ["M9", 374.5, 141.333], ["M9", 374.5, 173.333], ["M9", 374.5, 177.333], ["M9", 374.5, 181.333], ["M9", 374.5, 213.333], ["M9", 374.5, 217.333], ["M9", 374.5, 221.333], ["M9", 374.5, 253.333], ["M9", 374.5, 257.333], ["M9", 374.5, 261.333], ["M9", 394.5, 33.333], ["M9", 394.5, 37.333], ["M9", 394.5, 41.333], ["M9", 394.5, 73.333], ["M9", 394.5, 77.333], ["M9", 394.5, 81.333], ["M9", 394.5, 113.333], ["M9", 394.5, 117.333], ["M9", 394.5, 121.333], ["M9", 394.5, 153.333], ["M9", 394.5, 157.333], ["M9", 394.5, 161.333], ["M9", 394.5, 193.333], ["M9", 394.5, 197.333], ["M9", 394.5, 201.333], ["M9", 394.5, 233.333], ["M9", 394.5, 237.333], ["M9", 394.5, 241.333]]
+sources.VSS = [["M9", 17.5, 33.333], ["M9", 17.5, 37.333], ["M9", 17.5, 41.333], ["M9", 17.5, 73.333], ["M9", 17.5, 77.333], ["M9", 17.5, 81.333], ["M9", 17.5, 113.333], ["M9", 17.5, 117.333], ["M9", 17.5, 121.333], ["M9", 17.5, 153.333], ["M9", 17.5, 157.333], ["M9", 17.5, 161.333], ["M9", 17.5, 193.333], ["M9", 17.5, 197.333], ["M9", 17.5, 201.333], ["M9", 17.5, 233.333], ["M9", 17.5, 237.333], ["M9", 17.5, 241.333], ["M9", 37.5, 13.333], ["M9", 37.5, 17.333], ["M9", 37.5, 21.333], ["M9", 37.5, 53.333], ["M9", 37.5, 57.333], ["M9", 37.5, 61.333], ["M9", 37.5, 93.333], ["M9", 37.5, 97.333], ["M9", 37.5, 101.333], ["M9", 37.5, 133.333], ["M9", 37.5, 137.333], ["M9", 37.5, 141.333], ["M9", 37.5, 173.333], ["M9", 37.5, 177.333], ["M9", 37.5, 181.333], ["M9", 37.5, 213.333], ["M9", 37.5, 217.333], ["M9", 37.5, 221.333], ["M9", 37.5, 253.333], ["M9", 37.5, 257.333], ["M9", 37.5, 261.333], ["M9", 57.5, 33.333], ["M9", 57.5, 37.333], ["M9", 57.5, 41.333], ["M9", 57.5, 73.333], ["M9", 57.5, 77.333], ["M9", 57.5, 81.333], ["M9", 57.5, 113.333], ["M9", 57.5, 117.333], ["M9", 57.5, 121.333], ["M9", 57.5, 153.333], ["M9", 57.5, 157.333], ["M9", 57.5, 161.333], ["M9", 57.5, 193.333], ["M9", 57.5, 197.333], ["M9", 57.5, 201.333], ["M9", 57.5, 233.333], ["M9", 57.5, 237.333], ["M9", 57.5, 241.333], ["M9", 77.5, 13.333], ["M9", 77.5, 17.333], ["M9", 77.5, 21.333], ["M9", 77.5, 53.333], ["M9", 77.5, 57.333], ["M9", 77.5, 61.333], ["M9", 77.5, 93.333], ["M9", 77.5, 97.333], ["M9", 77.5, 101.333], ["M9", 77.5, 133.333], ["M9", 77.5, 137.333], ["M9", 77.5, 141.333], ["M9", 77.5, 173.333], ["M9", 77.5, 177.333], ["M9", 77.5, 181.333], ["M9", 77.5, 213.333], ["M9", 77.5, 217.333], ["M9", 77.5, 221.333], ["M9", 77.5, 253.333], ["M9", 77.5, 257.333], ["M9", 77.5, 261.333], ["M9", 97.5, 33.333], ["M9", 97.5, 37.333], ["M9", 97.5, 41.333], ["M9", 97.5, 73.333], ["M9", 97.5, 77.333], ["M9", 97.5, 81.333], ["M9", 97.5, 113.333], ["M9", 97.5, 117.333], ["M9", 97.5, 121.333], ["M9", 97.5, 153.333], ["M9", 97.5, 157.333], ["M9", 97.5, 161.333], ["M9", 97.5, 193.333], ["M9", 97.5, 197.333], ["M9", 97.5, 201.333], ["M9", 97.5, 233.333], ["M9", 97.5, 237.333], ["M9", 97.5, 241.333], ["M9", 117.5, 13.333], ["M9", 117.5, 17.333], ["M9", 117.5, 21.333], ["M9", 117.5, 53.333], ["M9", 117.5, 57.333], ["M9", 117.5, 61.333], ["M9", 117.5, 93.333], ["M9", 117.5, 97.333], ["M9", 117.5, 101.333], ["M9", 117.5, 133.333], ["M9", 117.5, 137.333], ["M9", 117.5, 141.333], ["M9", 117.5, 173.333], ["M9", 117.5, 177.333], ["M9", 117.5, 181.333], ["M9", 117.5, 213.333], ["M9", 117.5, 217.333], ["M9", 117.5, 221.333], ["M9", 117.5, 253.333], ["M9", 117.5, 257.333], ["M9", 117.5, 261.333], ["M9", 137.5, 33.333], ["M9", 137.5, 37.333], ["M9", 137.5, 41.333], ["M9", 137.5, 73.333], ["M9", 137.5, 77.333], ["M9", 137.5, 81.333], ["M9", 137.5, 113.333], ["M9", 137.5, 117.333], ["M9", 137.5, 121.333], ["M9", 137.5, 153.333], ["M9", 137.5, 157.333], ["M9", 137.5, 161.333], ["M9", 137.5, 193.333], ["M9", 137.5, 197.333], ["M9", 137.5, 201.333], ["M9", 137.5, 233.333], ["M9", 137.5, 237.333], ["M9", 137.5, 241.333], ["M9", 157.5, 13.333], ["M9", 157.5, 17.333], ["M9", 157.5, 21.333], ["M9", 157.5, 53.333], ["M9", 157.5, 57.333], ["M9", 157.5, 61.333], ["M9", 157.5, 93.333], ["M9", 157.5, 97.333], ["M9", 157.5, 101.333], ["M9", 157.5, 133.333], ["M9", 157.5, 137.333], ["M9", 157.5, 141.333], ["M9", 157.5, 173.333], ["M9", 157.5, 177.333], ["M9", 157.5, 181.333], ["M9", 157.5, 213.333], ["M9", 157.5, 217.333], ["M9", 157.5, 221.333], ["M9", 157.5, 253.333], ["M9", 157.5, 257.333], ["M9", 157.5, 261.333], ["M9", 177.5, 33.333], ["M9", 177.5, 37.333], ["M9", 177.5, 41.333], ["M9", 177.5, 73.333], ["M9", 177.5, 77.333], ["M9", 177.5, 81.333], ["M9", 177.5, 113.333], ["M9", 177.5, 117.333], ["M9", 177.5, 121.333], ["M9", 177.5, 153.333], ["M9", 177.5, 157.333], ["M9", 177.5, 161.333], ["M9", 177.5, 193.333], ["M9", 177.5, 197.333], ["M9", 177.5, 201.333], ["M9", 177.5, 233.333], ["M9", 177.5, 237.333], ["M9", 177.5, 241.333], ["M9", 197.5, 13.333], ["M9", 197.5, 17.333], ["M9", 197.5, 21.333], ["M9", 197.5, 53.333], ["M9", 197.5, 57.333], ["M9", 197.5, 61.333], ["M9", 197.5, 93.333], ["M9", 197.5, 97.333], ["M9", 197.5, 101.333], ["M9", 197.5, 133.333], ["M9", 197.5, 137.333], ["M9", 197.5, 141.333], ["M9", 197.5, 173.333], ["M9", 197.5, 177.333], ["M9", 197.5, 181.333], ["M9", 197.5, 213.333], ["M9", 197.5, 217.333], ["M9", 197.5, 221.333], ["M9", 197.5, 253.333], ["M9", 197.5, 257.333], ["M9", 197.5, 261.333], ["M9", 217.5, 33.333], ["M9", 217.5, 37.333], ["M9", 217.5, 41.333], ["M9", 217.5, 73.333], ["M9", 217.5, 77.333], ["M9", 217.5, 81.333], ["M9", 217.5, 113.333], ["M9", 217.5, 117.333], ["M9", 217.5, 121.333], ["M9", 217.5, 153.333], ["M9", 217.5, 157.333], ["M9", 217.5, 161.333], ["M9", 217.5, 193.333], ["M9", 217.5, 197.333], ["M9", 217.5, 201.333], ["M9", 217.5, 233.333], ["M9", 217.5, 237.333], ["M9", 217.5, 241.333], ["M9", 237.5, 13.333], ["M9", 237.5, 17.333], ["M9", 237.5, 21.333], ["M9", 237.5, 53.333], ["M9", 237.5, 57.333], ["M9", 237.5, 61.333], ["M9", 237.5, 93.333], ["M9", 237.5, 97.333], ["M9", 237.5, 101.333], ["M9", 237.5, 133.333], ["M9", 237.5, 137.333], ["M9", 237.5, 141.333], ["M9", 237.5, 173.333], ["M9", 237.5, 177.333], ["M9", 237.5, 181.333], ["M9", 237.5, 213.333], ["M9", 237.5, 217.333], ["M9", 237.5, 221.333], ["M9", 237.5, 253.333], ["M9", 237.5, 257.333], ["M9", 237.5, 261.333], ["M9", 257.5, 33.333], ["M9", 257.5, 37.333], ["M9", 257.5, 41.333], ["M9", 257.5, 73.333], ["M9", 257.5, 77.333], ["M9", 257.5, 81.333], ["M9", 257.5, 113.333], ["M9", 257.5, 117.333], ["M9", 257.5, 121.333], ["M9", 257.5, 153.333], ["M9", 257.5, 157.333], ["M9", 257.5, 161.333], ["M9", 257.5, 193.333], ["M9", 257.5, 197.333], ["M9", 257.5, 201.333], ["M9", 257.5, 233.333], ["M9", 257.5, 237.333], ["M9", 257.5, 241.333], ["M9", 277.5, 13.333], ["M9", 277.5, 17.333], ["M9", 277.5, 21.333], ["M9", 277.5, 53.333], ["M9", 277.5, 57.333], ["M9", 277.5, 61.333], ["M9", 277.5, 93.333], ["M9", 277.5, 97.333], ["M9", 277.5, 101.333], ["M9", 277.5, 133.333], ["M9", 277.5, 137.333], ["M9", 277.5, 141.333], ["M9", 277.5, 173.333], ["M9", 277.5, 177.333], ["M9", 277.5, 181.333], ["M9", 277.5, 213.333], ["M9", 277.5, 217.333], ["M9", 277.5, 221.333], ["M9", 277.5, 253.333], ["M9", 277.5, 257.333], ["M9", 277.5, 261.333], ["M9", 297.5, 33.333], ["M9", 297.5, 37.333], ["M9", 297.5, 41.333], ["M9", 297.5, 73.333], ["M9", 297.5, 77.333], ["M9", 297.5, 81.333], ["M9", 297.5, 113.333], ["M9", 297.5, 117.333], ["M9", 297.5, 121.333], ["M9", 297.5, 153.333], ["M9", 297.5, 157.333], ["M9", 297.5, 161.333], ["M9", 297.5, 193.333], ["M9", 297.5, 197.333], ["M9", 297.5, 201.333], ["M9", 297.5, 233.333], ["M9", 297.5, 237.333], ["M9", 297.5, 241.333], ["M9", 317.5, 13.333], ["M9", 317.5, 17.333], ["M9", 317.5, 21.333], ["M9", 317.5, 53.333], ["M9", 317.5, 57.333], ["M9", 317.5, 61.333], ["M9", 317.5, 93.333], ["M9", 317.5, 97.333], ["M9", 317.5, 101.333], ["M9", 317.5, 133.333], ["M9", 317.5, 137.333], ["M9", 317.5, 141.333], ["M9", 317.5, 173.333], ["M9", 317.5, 177.333], ["M9", 317.5, 181.333], ["M9", 317.5, 213.333], ["M9", 317.5, 217.333], ["M9", 317.5, 221.333], ["M9", 317.5, 253.333], ["M9", 317.5, 257.333], ["M9", 317.5, 261.333], ["M9", 337.5, 33.333], ["M9", 337.5, 37.333], ["M9", 337.5, 41.333], ["M9", 337.5, 73.333], ["M9", 337.5, 77.333], ["M9", 337.5, 81.333], ["M9", 337.5, 113.333], ["M9", 337.5, 117.333], ["M9", 337.5, 121.333], ["M9", 337.5, 153.333], ["M9", 337.5, 157.333], ["M9", 337.5, 161.333], ["M9", 337.5, 193.333], ["M9", 337.5, 197.333], ["M9", 337.5, 201.333], ["M9", 337.5, 233.333], ["M9", 337.5, 237.333], ["M9", 337.5, 241.333], ["M9", 357.5, 13.333], ["M9", 357.5, 17.333], ["M9", 357.5, 21.333], ["M9", 357.5, 53.333], ["M9", 357.5, 57.333], ["M9", 357.5, 61.333], ["M9", 357.5, 93.333], ["M9", 357.5, 97.333], ["M9", 357.5, 101.333], ["M9", 357.5, 133.333], ["M9", 357.5, 137.333], ["M9", 357.5, 141.333], ["M9", 357.5, 173.333], ["M9", 357.5, 177.333], ["M9", 357.5, 181.333], ["M9", 357.5, 213.333], ["M9", 357.5, 217.333], ["M9", 357.5, 221.333], ["M9", 357.5, 253.333], ["M9", 357.5, 257.333], ["M9", 357.5, 261.333], ["M9", 377.5, 33.333], ["M9", 377.5, 37.333], ["M9", 377.5, 41.333], ["M9", 377.5, 73.333], ["M9", 377.5, 77.333], ["M9", 377.5, 81.333], ["M9", 377.5, 113.333], ["M9", 377.5, 117.333], ["M9", 377.5, 121.333], ["M9", 377.5, 153.333], ["M9", 377.5, 157.333], ["M9", 377.5, 161.333], ["M9", 377.5, 193.333], ["M9", 377.5, 197.333], ["M9", 377.5, 201.333], ["M9", 377.5, 233.333], ["M9", 377.5, 237.333], ["M9", 377.5, 241.333], ["M9", 397.5, 13.333], ["M9", 397.5, 17.333], ["M9", 397.5, 21.333], ["M9", 397.5, 53.333], ["M9", 397.5, 57.333], ["M9", 397.5, 61.333], ["M9", 397.5, 93.333], ["M9", 397.5, 97.333], ["M9", 397.5, 101.333], ["M9", 397.5, 133.333], ["M9", 397.5, 137.333], ["M9", 397.5, 141.333], ["M9", 397.5, 173.333], ["M9", 397.5, 177.333], ["M9", 397.5, 181.333], ["M9", 397.5, 213.333], ["M9", 397.5, 217.333], ["M9", 397.5, 221.333], ["M9", 397.5, 253.333], ["M9", 397.5, 257.333], ["M9", 397.5, 261.333]]
