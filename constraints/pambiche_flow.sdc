@@ -24,3 +24,11 @@ set_input_delay {*}$core_edge -min 0   $test_in
 # spans ten cycles and the hold check stays at the launch edge.
 set_multicycle_path 10 -setup -from $test_in
 set_multicycle_path 9  -hold  -from $test_in
+
+# On the way to pclk registers the clk to pclk bound overrides the multicycle
+# path, and the input delay carries the clk tree's mean latency, which the
+# bound does not ignore: the first top clock tree read -742 ps there. The
+# tester switches both ports at the shift clock, which gives a pclk register
+# a whole pclk period, so their setup to pclk is left out of the flow. Both
+# are constant in each sign-off mode; hold repair still sees the paths.
+set_false_path -setup -from $test_in -to [get_clocks pclk]
