@@ -35,6 +35,7 @@ lane     place 4      placement                -94.7    -977.0    n/a      2,020
 lane     place 5      placement                -61.9    -397.7    n/a      63 (trial)     n/a    n/a
 top      place 3      placement                -53.7    -211.2    n/a      n/a            n/a    n/a
 top      place 4      placement                0        0         n/a      n/a            n/a    1,665.0
+top      cts trial    global route, stopped    -473.6   -47,745   +15.0    0              n/a    n/a
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
