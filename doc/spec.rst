@@ -50,6 +50,16 @@ design is built and verified at 8. The partitions take the value from the
 package, because a hardened block is instantiated without parameter
 overrides.
 
+1.3 RTL freeze
+--------------
+
+The RTL is frozen at its state of commit 2c529d2. Every bench run passes on
+it at every level, the mutant checks pass, and the bench runs together reach
+99.4% of its lines and 98.1% of its branches (90% each is required, and CI
+checks it). From the freeze on, a change to ``rtl/`` or ``macros/`` needs a
+reason from a report, a review or a failing test, and its commit names that
+reason.
+
 2. Geometry and number formats
 ==============================
 

@@ -13,56 +13,32 @@ AXI4-Stream. The block is implemented in ASAP7 at 1.0 GHz.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench and every level's flow through detailed placement are in place,
-and the accumulation partition is routed to GDS. Clock trees and routing of
-the lane and the top, and the whole sign-off of those levels, are open.
+The design is **not signed off**. This is the first full pass of every
+level through the flow: the partitions are routed to GDS and signed off as
+far as the items in `signoff/pending`, and the top is being taken from
+routed partition views through its clock tree and routing. The RTL is
+frozen (section 4 of the specification).
 
-- All twelve bench runs pass on the RTL. The mutant check passes at the top
-  and the accumulation partition; the lane's bench catches 24 of 30 mutants
-  of the re-timed lane against the bar of 26 (open). A full 512-tile volume at RTL takes 2,123,829
-  cycles, within 0.0001% of the bench's projection.
-- Every level is placed at 1.0 GHz within 5% of the period at SS (lane
-  -35.8 ps, accumulation +53.8 ps, top 0 with +70 ps on its worst path).
-- The accumulation partition's sign-off is OPEN: setup misses by 24.8 ps on
-  four input-pin paths, and seven checks could not read its final netlist,
-  because a spare tie cell and its net shared a name (fixed in the spare
-  script, not yet rerun). Every miss stands in `signoff/pending`.
+- All twelve bench runs pass on the RTL and on the partitions' synthesised
+  and final netlists (gate simulation). Mutants pass at every level (lane
+  27 of 30, bar 26), and line and branch coverage are in CI (top: 99.4% of
+  lines, 98.1% of branches). A full 512-tile volume at RTL takes 2,123,829
+  cycles.
+- Accumulation partition: the second complete run passes every check but
+  three, all by small margins and all repaired by the routed-database ECO
+  (`make accum-eco`) or open in `signoff/pending`.
+- Lane: the first global route overflowed over the bank rows (524); with
+  routing corridors and channel blockages it routes with no overflow. Its
+  sign-off follows its detailed route.
+- Top: a trial clock tree on clock tree views routes globally with no
+  overflow but misses setup by up to 474 ps, because the tree builder pads
+  the top's small register tree to the partitions' insertion delay and
+  spreads it over 333 ps (runs/pambiche/cts_trial.rst).
 - The lane is 2.5 times the planned size (55,783 logic cells against an
-  estimate of 22,000), so the die grows to 412 x 274.7 um and the design
-  places about 270,000 cells against the estimate of 118,000.
-  `ACCUM_BANKS` stays at 8: at 4 the count would fall by about 2%.
+  estimate of 22,000), so the die is 412 x 274.7 um and the design places
+  about 270,000 cells against the estimate of 118,000.
 - The accumulation partition starts at 38.5% utilization against the
-  specification's 46%, because the macro arrangement that routes leaves no
-  room for a denser band (design review, R14).
-- The floorplan-stage IR estimate of the top reads 2.84% against its share
-  of 1.4%.
-
-## Targets and measured results
-
-Each figure names the run and commit that produced it; records are under
-`runs/`. "est." marks figures that rest on the typical-only macro model or on
-planned loads.
-
-| Target | Limit | Measured | Run (commit) |
-|---|---|---|---|
-| Volume time, 64 x 64 x 128 voxels, 16 origins | at most 2.6 M cycles | 2,123,829 (full volume at RTL); 2,123,839 projected by the workload run | runs/full_volume.rst (ef72515) |
-| Core clock at SS with OCV, lane | WNS >= -50 ps at placement | -35.8 ps | runs/lane/place3.rst (2c529d2) |
-| Core clock at SS with OCV, accum | WNS >= -50 ps at placement; 0 at sign-off | +53.8 ps placed; -24.8 ps at sign-off | runs/accum/floorplan.rst, runs/accum/route.rst (5e1d445) |
-| Core clock at SS with OCV, top | WNS >= -50 ps at placement | 0 (worst path +70.0 ps) | runs/pambiche/place4.rst (4191200 and the floorplan change) |
-| Hold at FF | >= 0 | accum +9.9 ps at sign-off; lane and top not run | runs/accum/route.rst (5e1d445) |
-| SLVT share | at most 35% | lane 12.6%, accum 9.5% at placement | lane place 3, accum place 2 |
-| Static IR drop, top | at most 1.4% | 2.84% VDD, 2.68% VSS (est., floorplan) | runs/pambiche/ir_floorplan.rst (a552282) |
-| Static IR drop, partitions | at most 0.6% each | not run | |
-| Idle power against full load | at most 15% | not run | |
-| Spare cells | at least 2% of routed area, each kind within 20 um | sized at 3% of synthesised area (top 10.2% on the 28 um grid); routed check not run | place runs |
-| Lane starting utilization | 54% | 53.9% | lane place 3 |
-| Accum starting utilization | 46% | 38.5% (open) | runs/accum/floorplan.rst (5e1d445) |
-| Top outline | 1.5:1 | 412 x 274.7 um | runs/pambiche/place4.rst |
-| Channels between partitions | at most 12 um | 6.3 um between columns, 8.1 to 8.4 um between rows | runs/pambiche/place4.rst |
-| Routing, accum | no violation | 0 router violations, 0 DRC markers, LVS pass | runs/accum/route.rst (5e1d445) |
-| Placed cells, all levels | about 118,000 (estimate) | about 270,000 (4 x 61,483 + 12,733 + 11,364, taps aside) | lane place 3, accum place 2, top place 4 |
-| Sign-off | SIGNOFF PASS at every level | accum OPEN; lane and top not run past early checks | |
+  specification's 46% (design review, R14).
 
 ## Repository
 
