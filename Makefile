@@ -32,7 +32,19 @@ orfs = python3 $(ROOT)/flow/common/stages.py $(1) && \
          NUM_CORES=$(NUM_CORES_$(1)) \
          DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds targets report clock congestion early picture signoff clean grt-trial))
+orfs_variant = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+                 WORK_HOME=$(ROOT)/build/$(1) \
+                 FLOW_VARIANT=$(2) \
+                 PAMBICHE_ROOT=$(ROOT) \
+                 NUM_CORES=$(NUM_CORES_$(1)) \
+                 DONT_USE_CELLS='$(DONT_USE)'
+
+# Folder of a level's final database, by flow/final.txt
+final_variant = $(shell awk '$$1 == "$(1)" {print $$2}' $(ROOT)/flow/final.txt)
+final_dir     = $(ROOT)/build/$(1)/results/asap7/$(1)/$(call final_variant,$(1))
+
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds eco targets report clock congestion early picture signoff clean grt-trial))
 
 $(LEVELS:%=%-synth): %-synth:
 	$(call orfs,$*) synth
@@ -118,6 +130,19 @@ $(LEVELS:%=%-signoff): %-signoff: %-macro-views
 $(LEVELS:%=%-targets): %-targets:
 	openroad -python -exit scripts/check_targets.py --level $* --odb build/$*/results/asap7/$*/base/3_place.odb \
 	  --synth build/$*/results/asap7/$*/base/1_synth.odb --config flow/$*/config.mk
+
+# Timing repair on the routed database, in the flow's eco variant, whose
+# final stage then writes the reports, netlist, SPEF and GDS
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 5
+$(LEVELS:%=%-eco): %-eco:
+	mkdir -p build/$*/results/asap7/$*/eco
+	for suffix in odb sdc spef; do \
+	  cp build/$*/results/asap7/$*/base/6_final.$$suffix build/$*/results/asap7/$*/eco/6_0_routed.$$suffix; \
+	done
+	$(call orfs_variant,$*,eco) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call orfs_variant,$*,eco) do-finish do-gds
 
 $(LEVELS:%=%-clean):
 	rm -rf build/$(@:-clean=)

@@ -11,7 +11,7 @@ FIGURE_VIEWS  := $(ROOT)/build/pambiche/views
 # Each level's routed database is read unless ODB names another. SDC, SPEF
 # and SYNTH_ODB default to the files beside it. SPEF=none estimates the
 # parasitics from placement instead, for databases before routing.
-figures_odb   = $(or $(ODB),$(ROOT)/build/$(1)/results/asap7/$(1)/base/6_final.odb)
+figures_odb   = $(or $(ODB),$(call final_dir,$(1))/6_final.odb)
 
 # Outputs are named by level and database (lane_6_final_spares.png).
 figures_name  = $(1)_$(notdir $(basename $(call figures_odb,$(1))))

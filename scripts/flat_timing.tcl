@@ -11,8 +11,17 @@ set corner   $::env(CORNER)
 set mode     $::env(MODE)
 set build    [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "$root/build"}]
 
+# Variant of each level's final database
+set stream [open $root/flow/final.txt]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] == 2 && ![string match #* $line]} {
+    set ::variant([lindex $line 0]) [lindex $line 1]
+  }
+}
+close $stream
+
 proc final {build level suffix} {
-  set path $build/$level/results/asap7/$level/base/6_final.$suffix
+  set path $build/$level/results/asap7/$level/$::variant($level)/6_final.$suffix
   if {![file exists $path]} {
     puts "FLAT ERROR missing $path"
     exit 1

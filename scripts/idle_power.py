@@ -24,12 +24,20 @@ ANNOTATION_MINIMUM = 0.90
 THREADS = 3
 SIM_SECONDS = 3600
 
+def final_variant(level):
+    for line in (ROOT / "flow" / "final.txt").read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == level:
+            return fields[1]
+    raise SystemExit(f"FAIL  idle_power: flow/final.txt names no variant for {level}")
+
+
 LEVELS = {
-    "top":   {"module": "pambiche", "results": "build/pambiche/results/asap7/pambiche/base",
+    "top":   {"module": "pambiche", "results": f"build/pambiche/results/asap7/pambiche/{final_variant('pambiche')}",
               "instances": [""]},
-    "lane":  {"module": "lane",     "results": "build/lane/results/asap7/lane/base",
+    "lane":  {"module": "lane",     "results": f"build/lane/results/asap7/lane/{final_variant('lane')}",
               "instances": ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]},
-    "accum": {"module": "accum",    "results": "build/accum/results/asap7/accum/base",
+    "accum": {"module": "accum",    "results": f"build/accum/results/asap7/accum/{final_variant('accum')}",
               "instances": ["u_accum"]},
 }
 

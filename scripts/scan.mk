@@ -5,9 +5,9 @@
 .PHONY: lane-scan-shift accum-scan-shift pambiche-scan-shift
 
 # Stitched netlists, routed by default; a database (.odb) is written out first
-LANE_SCAN_NETLIST     ?= build/lane/results/asap7/lane/base/6_final.v
-ACCUM_SCAN_NETLIST    ?= build/accum/results/asap7/accum/base/6_final.v
-PAMBICHE_SCAN_NETLIST ?= build/pambiche/results/asap7/pambiche/base/6_final.v
+LANE_SCAN_NETLIST     ?= $(call final_dir,lane)/6_final.v
+ACCUM_SCAN_NETLIST    ?= $(call final_dir,accum)/6_final.v
+PAMBICHE_SCAN_NETLIST ?= $(call final_dir,pambiche)/6_final.v
 
 lane-scan-shift:
 	python3 scripts/scan_shift.py --level lane --netlist $(LANE_SCAN_NETLIST) \

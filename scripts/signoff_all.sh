@@ -31,6 +31,11 @@ step() {
 
 # The partitions build side by side; the top waits for their views.
 step partitions make -j 2 lane-gds accum-gds
+for level in lane accum; do
+  if [ "$(awk -v level=$level '$1 == level {print $2}' flow/final.txt)" = eco ]; then
+    step "eco_$level" make "$level-eco"
+  fi
+done
 step top make pambiche-gds
 step views make lane-macro-views accum-macro-views
 

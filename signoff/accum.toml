@@ -6,7 +6,8 @@ include = "signoff/accum.limits.toml"
 design  = "designs/accum.json"
 
 [vars]
-run = "build/accum/results/asap7/accum/base"
+# The final database is the timing ECO of the routed one (flow/final.txt).
+run = "build/accum/results/asap7/accum/eco"
 
 [files]
 synth = "$run/1_2_yosys.v"

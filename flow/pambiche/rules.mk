@@ -17,10 +17,11 @@ PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 PARTITION_STAGE ?= 6_final
 PARTITIONS      := lane accum
 VIEW_CORNERS    := slow fast typical
-lane_odb        := $(ROOT)/build/lane/results/asap7/lane/base/$(PARTITION_STAGE).odb
-accum_odb       := $(ROOT)/build/accum/results/asap7/accum/base/$(PARTITION_STAGE).odb
-lane_spef       := $(if $(filter 6_final,$(PARTITION_STAGE)),$(ROOT)/build/lane/results/asap7/lane/base/6_final.spef)
-accum_spef      := $(if $(filter 6_final,$(PARTITION_STAGE)),$(ROOT)/build/accum/results/asap7/accum/base/6_final.spef)
+partition_dir    = $(if $(filter 6_final,$(PARTITION_STAGE)),$(call final_dir,$(1)),$(ROOT)/build/$(1)/results/asap7/$(1)/base)
+lane_odb        := $(call partition_dir,lane)/$(PARTITION_STAGE).odb
+accum_odb       := $(call partition_dir,accum)/$(PARTITION_STAGE).odb
+lane_spef       := $(if $(filter 6_final,$(PARTITION_STAGE)),$(call partition_dir,lane)/6_final.spef)
+accum_spef      := $(if $(filter 6_final,$(PARTITION_STAGE)),$(call partition_dir,accum)/6_final.spef)
 TABLE           := fakeregfile_64x64
 BANK            := fakeregfile_128x64
 
