@@ -95,3 +95,30 @@ A volume is set up and run as follows.
 
 The table can be changed only while ``STATUS.ARMED`` reads 0, which needs
 ``CTRL.ARM`` cleared and the volume in flight finished.
+
+7. Views
+========
+
+``make pambiche-handoff`` collects the block's views in ``build/handoff``
+from the routed top. Each partition is built from its own database first,
+and the top reads the partitions' views.
+
+=====================  ======================================================
+View                   Source
+=====================  ======================================================
+pambiche.gds           final GDS of the top, partitions merged
+pambiche.v             final netlist, partitions as instances
+pambiche.spef          the top's extracted parasitics
+pambiche_func.sdc      functional mode constraints
+pambiche_shift.sdc     scan shift mode constraints
+pambiche.lef           abstract with pins and obstructions
+pambiche_slow.lib      timing view at SS, written in a run of its own
+pambiche_typical.lib   timing view at TT, written in a run of its own
+pambiche_fast.lib      timing view at FF, written in a run of its own
+=====================  ======================================================
+
+The constraints source the sign-off command's port-budget helper
+(``/opt/signoff/sdc.tcl``), which measures the mean clock arrival of the
+block's port registers. The timing views are written from constraints
+without ``set_driving_cell``, because the driver of the clock port would
+otherwise be counted into every arc.
