@@ -26,6 +26,9 @@ accum    cts 7        clock tree               +14.1    0         +5.3     18 (t
 accum    grt 2        global route             -29.7    -104.6    +14.7    0              n/a    2,040.2
 accum    route 1      GDS, sign-off            -22.4    -41.4     +8.9     0              0      2,040.2
 accum    route 2      detailed route, lost     +28.0    0         n/a      0              0      n/a
+accum    place 3      placement                +53.5    0         n/a      n/a            n/a    n/a
+accum    route 3      GDS, sign-off            -25.5    -115.5    +5.5     0              0      2,023.1
+accum    eco 1        ECO, sign-off            pass     0         pass     0              0      2,023.1
 lane     place 1      placement                -28.6    -275.3    n/a      22 (est.)      n/a    10,435.4
 lane     place 2      placement                -181.2   -37,460   n/a      n/a            n/a    8,694.5
 lane     place 3      placement                -35.8    -638.7    n/a      n/a            n/a    8,384.1
@@ -33,6 +36,10 @@ lane     cts 1        clock tree               +20.0    0         -0.8     1,788
 lane     grt 1        global route, stopped    n/a      n/a       n/a      524            n/a    n/a
 lane     place 4      placement                -94.7    -977.0    n/a      2,020 (trial)  n/a    n/a
 lane     place 5      placement                -61.9    -397.7    n/a      63 (trial)     n/a    n/a
+lane     place 6      placement                -51.3    -539.4    n/a      n/a            n/a    n/a
+lane     cts 2        clock tree               +20.1    0         +4.2     n/a            n/a    n/a
+lane     grt 2        global route             -0.4     n/a       n/a      0              n/a    n/a
+lane     route 1      GDS                      +5.8     0         n/a      0              0      n/a
 top      place 3      placement                -53.7    -211.2    n/a      n/a            n/a    n/a
 top      place 4      placement                0        0         n/a      n/a            n/a    1,665.0
 top      cts trial    global route, stopped    -473.6   -47,745   +15.0    0              n/a    n/a
@@ -44,3 +51,8 @@ overflow, detailed route clean after 64 minutes. Its results were removed
 before the GDS by the flow's stage check, because a trial script had moved
 into the common flow folder, which made every stage look stale. The stage
 check now leaves such scripts out, and the run was repeated.
+
+Accumulation route 3 and lane route 1 are the first full pass's partitions
+with M5 straps 2.7 um apart (commit 3bebc21). The accumulation figures of
+route 3 and ECO 1 are sign-off's (SS setup, FF hold); the lane's are the
+flow's own, ahead of its ECO and sign-off.
