@@ -40,6 +40,32 @@ frozen (section 4 of the specification).
 - The accumulation partition starts at 38.5% utilization against the
   specification's 46% (design review, R14).
 
+## Targets and measured results
+
+Each figure names the run and commit that produced it; records are under
+`runs/`. "est." marks figures that rest on the typical-only macro model or on
+planned loads.
+
+| Target | Limit | Measured | Run (commit) |
+|---|---|---|---|
+| Volume time, 64 x 64 x 128 voxels, 16 origins | at most 2.6 M cycles | 2,123,829 (full volume at RTL); 2,123,839 projected by the workload run | runs/full_volume.rst (ef72515) |
+| Setup at SS with 5% OCV, accum | 0 at sign-off | -25.5 ps on 8 pin paths before the ECO; passes after it | runs/accum/eco.rst (3bebc21) |
+| Hold at FF, accum | >= 0 at sign-off | +5.5 ps | runs/accum/eco.rst (3bebc21) |
+| Setup at SS, lane | 0 at sign-off | +5.8 ps by the flow's own extraction; sign-off not yet run | runs/runs.rst, lane route 1 (3bebc21) |
+| Setup at SS, top | 0 at sign-off | -473.6 ps after a trial clock tree; routed top not yet built | runs/pambiche/cts_trial.rst (3bebc21) |
+| SLVT share | at most 35% | accum 8.9% (routed), lane 12.6% (placed), top 8.2% (trial tree) | scripts/level_figures.tcl runs |
+| Static IR drop, partitions | at most 0.6% each | accum 0.607% VDD (open), VSS within; lane not yet run | runs/accum/eco.rst (3bebc21) |
+| Static IR drop, top | at most 1.4% | 2.84% VDD, 2.68% VSS (est., floorplan, earlier outline) | runs/pambiche/ir_floorplan.rst (a552282) |
+| Idle power against full load | at most 15% | 10.7% on placed and clock tree netlists, not yet on final ones | scripts/idle_power.py development run |
+| Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.97%, 12.0 um (routed); lane 3.28%, 8.6 um (placed) | scripts/spare_map.py runs |
+| Lane starting utilization | 54% | 53.9% | runs/runs.rst, lane place 6 (3bebc21) |
+| Accum starting utilization | 46% | 38.5% (open) | runs/accum/floorplan.rst (5e1d445) |
+| Top outline | 1.5:1 | 412 x 274.7 um | runs/pambiche/cts_trial.rst |
+| Channels between partitions | at most 12 um | 6.3 um between columns, 8.1 to 8.4 um between rows | runs/pambiche/cts_trial.rst |
+| Routing | no violation | accum 0 DRC, LVS pass; lane 0 router violations, no overflow | runs/accum/eco.rst, runs/runs.rst |
+| Placed cells, all levels | about 118,000 (estimate) | about 270,000 (4 x 61,000 lane, 14,500 accum, 15,700 top) | lane place 6, accum route 3, top trial |
+| Sign-off | SIGNOFF PASS at every level | accum OPEN (slew on 6 spare pins, drop 0.607%); lane and top not yet run | |
+
 ## Repository
 
 | Folder | Contents |
@@ -69,8 +95,13 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: lock, design and bench checks with mutants, the lane through detailed placement, early sign-off of every level, the floorplan and scan target check |
 | `make model` | regenerates the bench cases and runs the window coverage check |
-| `make LEVEL-place` | a level (`lane`, `accum`, `pambiche`) through detailed placement; `lane` and `accum` continue with `-cts`, `-grt`, `-route`, `-final` |
-| `make lane-signoff`, `make accum-signoff` | a routed partition's whole sign-off (the top's flow ends at placement) |
+| `make signoff` | every level from a clean checkout to GDS, the timing ECOs, the sign-off command at every level and the project's own checks (`scripts/signoff_all.sh`) |
+| `make LEVEL-place` | a level (`lane`, `accum`, `pambiche`) through detailed placement, then `-cts`, `-grt`, `-route`, `-final`; `LEVEL-gds` runs them all |
+| `make LEVEL-eco` | the timing ECO on a partition's routed database, in the flow's eco variant |
+| `make lane-signoff`, `make accum-signoff` | a routed partition's whole sign-off |
+| `make pambiche-handoff` | the top's GDS, netlist, SPEF, SDC, LEF and Liberty in `build/handoff` |
+| `make LEVEL-scan-shift`, `LEVEL-spares`, `LEVEL-figures`, `idle-power` | own checks: scan shift through every chain, spare share and reach with the spare-cell map, utilization, skew and SLVT share, idle power |
+| `python3 scripts/flat_timing.py` | flat timing of the whole hierarchy in sta, both modes, SS and FF |
 | `make xcheck`, `make full-volume` | the four-state reset check and the full-volume run at RTL |
 
 `build/` holds every result and can be a link to a cache folder.
