@@ -10,4 +10,4 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
-save_image -resolution 0.05 $::env(PAMBICHE_ROOT)/runs/$level/routed.png
+save_image -resolution 0.12 $::env(PAMBICHE_ROOT)/runs/$level/routed.png
