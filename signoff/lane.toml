@@ -53,6 +53,14 @@ model = ["macros/fakeregfile_128x64.v"]
 # Scan
 # ----------------------------------------------------------------------------
 
+# The partitions share one test interface. This one takes its reset already
+# synchronised from the top, so it has no synchroniser for test_mode to
+# bypass, and its clock gates take scan_en alone.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no reset synchroniser in this partition; the port keeps the partitions' test interface alike"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
