@@ -13,27 +13,32 @@ AXI4-Stream. The block is implemented in ASAP7 at 1.0 GHz.
 
 ## Status
 
-The design is **not signed off**. This is the first full pass of every
-level through the flow: the partitions are routed to GDS and signed off as
-far as the items in `signoff/pending`, and the top is being taken from
-routed partition views through its clock tree and routing. The RTL is
-frozen (section 4 of the specification).
+The design is **not signed off**. This is the first full pass: both
+partitions are routed to GDS and signed off as far as the items in
+`signoff/pending`, and the top has been through a trial clock tree and
+global route only. The RTL is frozen (specification, section 1.3).
 
 - All twelve bench runs pass on the RTL and on the partitions' synthesised
   and final netlists (gate simulation). Mutants pass at every level (lane
   27 of 30, bar 26), and line and branch coverage are in CI (top: 99.4% of
   lines, 98.1% of branches). A full 512-tile volume at RTL takes 2,123,829
   cycles.
-- Accumulation partition: the second complete run passes every check but
-  three, all by small margins and all repaired by the routed-database ECO
-  (`make accum-eco`) or open in `signoff/pending`.
-- Lane: the first global route overflowed over the bank rows (524); with
-  routing corridors and channel blockages it routes with no overflow. Its
-  sign-off follows its detailed route.
+- Accumulation partition, routed and taken through the timing ECO: sign-off
+  of the ECO database passes setup and hold in both modes at SS, TT and FF,
+  LVS, routing, power and coverage (gate simulation, DRC and mutants passed
+  on the first complete run and had not yet reported on this one). Open:
+  six spare scan enable pins at
+  0.335 ns against a slew limit of 0.32 ns, and a static drop of 0.607% on
+  VDD against 0.6% (runs/accum/eco.rst).
+- Lane, routed with routing corridors under its bank rows (no overflow, 0
+  router violations): sign-off of the routed database passes setup and hold
+  everywhere; 31 pins miss the slew limit at SS by up to 5.6%
+  (runs/lane/signoff1.rst). Its ECO database is not yet signed off.
 - Top: a trial clock tree on clock tree views routes globally with no
   overflow but misses setup by up to 474 ps, because the tree builder pads
   the top's small register tree to the partitions' insertion delay and
-  spreads it over 333 ps (runs/pambiche/cts_trial.rst).
+  spreads it over 333 ps (runs/pambiche/cts_trial.rst). The routed top, its
+  sign-off, flat timing and the top's own checks are not yet run.
 - The lane is 2.5 times the planned size (55,783 logic cells against an
   estimate of 22,000), so the die is 412 x 274.7 um and the design places
   about 270,000 cells against the estimate of 118,000.
@@ -51,7 +56,7 @@ planned loads.
 | Volume time, 64 x 64 x 128 voxels, 16 origins | at most 2.6 M cycles | 2,123,829 (full volume at RTL); 2,123,839 projected by the workload run | runs/full_volume.rst (ef72515) |
 | Setup at SS with 5% OCV, accum | 0 at sign-off | -25.5 ps on 8 pin paths before the ECO; passes after it | runs/accum/eco.rst (3bebc21) |
 | Hold at FF, accum | >= 0 at sign-off | +5.5 ps | runs/accum/eco.rst (3bebc21) |
-| Setup at SS, lane | 0 at sign-off | +5.8 ps by the flow's own extraction; sign-off not yet run | runs/runs.rst, lane route 1 (3bebc21) |
+| Setup at SS, lane | 0 at sign-off | passes at sign-off before the ECO (flow: +5.8 ps) | runs/lane/signoff1.rst (3bebc21) |
 | Setup at SS, top | 0 at sign-off | -473.6 ps after a trial clock tree; routed top not yet built | runs/pambiche/cts_trial.rst (3bebc21) |
 | SLVT share | at most 35% | accum 8.9% (routed), lane 12.6% (placed), top 8.2% (trial tree) | scripts/level_figures.tcl runs |
 | Static IR drop, partitions | at most 0.6% each | accum 0.607% VDD (open), VSS within; lane not yet run | runs/accum/eco.rst (3bebc21) |
@@ -64,7 +69,7 @@ planned loads.
 | Channels between partitions | at most 12 um | 6.3 um between columns, 8.1 to 8.4 um between rows | runs/pambiche/cts_trial.rst |
 | Routing | no violation | accum 0 DRC, LVS pass; lane 0 router violations, no overflow | runs/accum/eco.rst, runs/runs.rst |
 | Placed cells, all levels | about 118,000 (estimate) | about 270,000 (4 x 61,000 lane, 14,500 accum, 15,700 top) | lane place 6, accum route 3, top trial |
-| Sign-off | SIGNOFF PASS at every level | accum OPEN (slew on 6 spare pins, drop 0.607%); lane and top not yet run | |
+| Sign-off | SIGNOFF PASS at every level | accum OPEN (slew on 6 spare pins, drop 0.607%); lane: slew on 31 pins, run not complete; top not yet run | runs/accum/eco.rst, runs/lane/signoff1.rst |
 
 ## Repository
 
