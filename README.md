@@ -26,7 +26,8 @@ global route only. The RTL is frozen (specification, section 1.3).
 - Accumulation partition, routed and taken through the timing ECO: sign-off
   of the ECO database passes setup and hold in both modes at SS, TT and FF,
   LVS, routing, power and coverage (gate simulation, DRC and mutants passed
-  on the first complete run and had not yet reported on this one). Open:
+  on the first complete run; DRC also passes on this one, and gate
+  simulation and mutants had not yet reported). Open:
   six spare scan enable pins at
   0.335 ns against a slew limit of 0.32 ns, and a static drop of 0.607% on
   VDD against 0.6% (runs/accum/eco.rst).
