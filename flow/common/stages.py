@@ -14,8 +14,10 @@ so that make finds them newer than their sources.
     python3 flow/common/stages.py LEVEL
 """
 
+import glob
 import hashlib
 import os
+import re
 import sys
 import time
 from pathlib import Path
@@ -45,8 +47,29 @@ LATER = {
 OFF_FLOW = {"grt_trial.tcl", "report_clock.tcl", "routed_image.tcl"}
 
 
+def sources_of(level):
+    """The level's VERILOG_FILES, so that another level's RTL change leaves it alone."""
+    text = (ROOT / "flow" / level / "config.mk").read_text().replace("\\\n", " ")
+    match = re.search(r"^export\s+VERILOG_FILES\s*=(.*)$", text, re.MULTILINE)
+    if not match:
+        raise SystemExit(f"stages: no VERILOG_FILES in flow/{level}/config.mk")
+    value = match.group(1).replace("$(PAMBICHE_ROOT)", str(ROOT))
+    paths = []
+    for pattern in re.findall(r"\$\(wildcard\s+([^)]+)\)", value):
+        found = sorted(glob.glob(pattern))
+        if not found:
+            raise SystemExit(f"stages: {pattern} matches no file")
+        paths += [Path(p) for p in found]
+    value = re.sub(r"\$\(wildcard\s+[^)]+\)", " ", value)
+    for word in value.split():
+        if "$(" in word:
+            raise SystemExit(f"stages: cannot read {word} in VERILOG_FILES")
+        paths.append(Path(word))
+    return paths
+
+
 def files_of(level):
-    synth = sorted((ROOT / "rtl").rglob("*.sv")) + sorted((ROOT / "macros").glob("*.v"))
+    synth = sources_of(level) + sorted((ROOT / "macros").glob("*.v"))
     synth += [ROOT / "flow" / level / "config.mk", ROOT / "flow" / "common" / "common.mk"]
     synth += sorted((ROOT / "constraints").glob(f"{level}_*.sdc"))
     scripts = sorted((ROOT / "flow" / "common").glob("*")) + sorted((ROOT / "flow" / level).glob("*"))
