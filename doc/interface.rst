@@ -73,6 +73,12 @@ A beat is transferred when ``m_axis_tvalid`` and ``m_axis_tready`` are both
 high. ``m_axis_tvalid`` stays high and ``m_axis_tdata`` stays unchanged until
 the beat is taken.
 
+Bit 53 of ``m_axis_tdata`` marks voxel 0 of tile 0 of every volume. A volume
+can end early after a malformed window (section 2.3), and a tile can stop
+without ``m_axis_tlast`` when ``rst_n`` is asserted. The receiver must
+therefore discard any partial tile or volume that it holds when a beat with
+the flag arrives, and place that beat at the start of a new volume.
+
 2. Operation
 ============
 
@@ -196,8 +202,9 @@ during the last finished volume. ``LANE_WAIT`` counts the cycles of
 the current or last volume in which at least one lane had ``win_wait`` high.
 ``FORWARDS`` counts the accumulations of the current or last volume that took
 their old sum from the forwarding registers instead of the macro, and
-``OVF_COUNT`` the cycles in which an addition saturated. Both count cycles,
-so two banks in one cycle count once. These four counters
+``OVF_COUNT`` the voxels whose I or Q sum was limited to 24 bits on
+output. ``FORWARDS`` counts cycles, so two banks in one cycle count once.
+These four counters
 are cleared when a volume starts and stop at their largest value.
 ``VOL_COUNT`` counts finished volumes and wraps.
 

@@ -245,20 +245,22 @@ reciprocal is 0 when ``w_ok`` is false.
 3.6 Accumulation
 ----------------
 
-Each voxel holds a 24-bit signed I sum, a 24-bit signed Q sum and a 5-bit
-count. A contribution adds ``ci`` and ``cq`` with saturation at -2**23 and
-2**23 - 1, and adds 1 to the count when it has ``hit``. A saturated addition
-of I or Q raises ``ovf`` for one cycle. Sums start at zero for every tile.
-A saturated sum can depend on the order in which the origins' contributions
-arrive, and that order depends on stalls, so the reference cases use only
-data whose sums do not depend on it.
+Each voxel holds a 25-bit signed I sum, a 25-bit signed Q sum and a 5-bit
+count. A contribution adds ``ci`` and ``cq`` exactly, because sixteen 21-bit
+values cannot leave 25 bits, and adds 1 to the count when it has ``hit``.
+Sums start at zero for every tile. The drain limits each sum to -2**23 and
+2**23 - 1 on its way out and raises ``ovf`` for one cycle with every voxel
+whose I or Q sum was limited. A voxel's result therefore does not depend on
+the order in which the origins' contributions arrive.
 
 3.7 Voxel output
 ----------------
 
 Tiles are output in order, and the voxels of a tile in index order v = 0 to
-1023. A beat carries I in bits 23:0, Q in bits 47:24 and the count in bits
-52:48. Bits 63:53 are 0. ``m_axis_tlast`` is set on voxel 1023 of every tile.
+1023. A beat carries I in bits 23:0, Q in bits 47:24, the count in bits
+52:48 and the volume-start flag in bit 53. The flag is set on voxel 0 of
+tile 0 of every volume and nowhere else. Bits 63:54 are 0. ``m_axis_tlast``
+is set on voxel 1023 of every tile.
 
 4. Architecture
 ===============
@@ -423,8 +425,13 @@ output, by toggling ``win_gen[p]``.
 ===============================
 
 Every functional register has a synchronous reset. ``rst_n`` and ``presetn``
-each pass a three-stage reset synchroniser, which ``test_mode`` bypasses. The
-synchronised core reset is registered at each partition pin. ``rst_n`` must
+each pass a three-stage reset synchroniser, which ``test_mode`` bypasses.
+The synchroniser's output then passes two more flip-flops without
+asynchronous reset, and every synchronous reset and gate enable is driven
+from the second. An asynchronous assertion cannot reach a register's data
+input in the middle of a cycle, because the assertion and the release both
+leave a clocked flip-flop on a timed path. The synchronised core reset is
+registered again at each partition pin. ``rst_n`` must
 be held low for at least 16 ``clk`` cycles, and ``presetn`` for at least 4
 ``pclk`` cycles.
 

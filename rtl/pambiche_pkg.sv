@@ -30,6 +30,10 @@ package pambiche_pkg;
   localparam int SUM_W         = 24;
   localparam int COUNT_W       = 5;
 
+  // Sixteen 21-bit contributions fit 25 bits, so the banks add exactly and
+  // the drain limits each sum to SUM_W.
+  localparam int ACC_W         = 25;
+
   // Parameter table
   localparam int ORIGINS       = 16;
   localparam int PARAM_WORDS   = 4;

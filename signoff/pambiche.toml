@@ -110,7 +110,7 @@ reason = "held while the acknowledge is up, sampled after the synchronised ackno
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_regs.armed", "u_core_reset_sync.stages*"]
+from   = ["u_core_regs.armed", "u_core_reset_sync.held*"]
 to     = ["u_apb.u_armed_sync.*", "u_apb.u_core_in_reset_sync.*"]
 reason = "armed and core-in-reset levels, reset to their blocking value"
 

@@ -60,7 +60,7 @@ module accum
 
   localparam int LANES  = 4;
   localparam int ADDR_W = 7;
-  localparam int WORD_W = 2 * SUM_W + COUNT_W;
+  localparam int WORD_W = 2 * ACC_W + COUNT_W;
 
   logic                                  rst_q;
   logic                                  run_q;
@@ -86,7 +86,6 @@ module accum
 
   logic [ACCUM_BANKS-1:0][WORD_W-1:0]    ping_word;
   logic [ACCUM_BANKS-1:0][WORD_W-1:0]    pong_word;
-  logic [ACCUM_BANKS-1:0]                bank_ovf;
   logic [ACCUM_BANKS-1:0]                bank_fwd;
 
   logic [ACCUM_BANKS-1:0]                read_ping;
@@ -99,6 +98,12 @@ module accum
   logic                                  drain_valid;
   logic [WORD_W-1:0]                     drain_word;
   logic                                  drain_last;
+  logic signed [ACC_W-1:0]               drain_i;
+  logic signed [ACC_W-1:0]               drain_q;
+  logic                                  saturate_i;
+  logic                                  saturate_q;
+  logic [SUM_W-1:0]                      limited_i;
+  logic [SUM_W-1:0]                      limited_q;
 
   assign scan_out = '0;
 
@@ -194,7 +199,6 @@ module accum
       .zero_write_addr (zero_addr),
       .ping_word       (ping_word[b]),
       .pong_word       (pong_word[b]),
-      .ovf             (bank_ovf[b]),
       .fwd             (bank_fwd[b])
     );
   end
@@ -229,6 +233,17 @@ module accum
   );
 
   // ==========================================================================
+  // Output saturation
+  // ==========================================================================
+
+  assign drain_i    = drain_word[ACC_W-1:0];
+  assign drain_q    = drain_word[2*ACC_W-1:ACC_W];
+  assign saturate_i = drain_i[ACC_W-1] ^ drain_i[SUM_W-1];
+  assign saturate_q = drain_q[ACC_W-1] ^ drain_q[SUM_W-1];
+  assign limited_i  = saturate_i ? {drain_i[ACC_W-1], {(SUM_W-1){~drain_i[ACC_W-1]}}} : drain_i[SUM_W-1:0];
+  assign limited_q  = saturate_q ? {drain_q[ACC_W-1], {(SUM_W-1){~drain_q[ACC_W-1]}}} : drain_q[SUM_W-1:0];
+
+  // ==========================================================================
   // Output pin registers
   // ==========================================================================
 
@@ -242,16 +257,16 @@ module accum
     end else begin
       vox_valid     <= drain_valid;
       ctb_ready     <= ~clearing;
-      ovf           <= |bank_ovf;
+      ovf           <= drain_valid & (saturate_i | saturate_q);
       ctb_collision <= collision;
       fwd           <= |bank_fwd;
     end
   end
 
   always_ff @(posedge clk) begin
-    vox_i     <= drain_word[SUM_W-1:0];
-    vox_q     <= drain_word[2*SUM_W-1:SUM_W];
-    vox_count <= drain_word[WORD_W-1:2*SUM_W];
+    vox_i     <= limited_i;
+    vox_q     <= limited_q;
+    vox_count <= drain_word[WORD_W-1:2*ACC_W];
     vox_last  <= drain_last;
   end
 

@@ -6,7 +6,7 @@ module accum_bank
   import pambiche_pkg::*;
 #(
   parameter int ADDR_W = 7,
-  parameter int WORD_W = 2 * SUM_W + COUNT_W
+  parameter int WORD_W = 2 * ACC_W + COUNT_W
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -27,7 +27,6 @@ module accum_bank
 
   output logic [WORD_W-1:0]    ping_word,
   output logic [WORD_W-1:0]    pong_word,
-  output logic                 ovf,
   output logic                 fwd
 );
 
@@ -63,23 +62,19 @@ module accum_bank
 
   logic [WORD_W-1:0]     sum_source;
   logic [WORD_W-1:0]     old_word;
-  logic signed [SUM_W-1:0] old_i;
-  logic signed [SUM_W-1:0] old_q;
+  logic signed [ACC_W-1:0] old_i;
+  logic signed [ACC_W-1:0] old_q;
   logic [COUNT_W-1:0]    old_count;
-  logic signed [SUM_W:0] total_i;
-  logic signed [SUM_W:0] total_q;
+  logic signed [ACC_W-1:0] total_i;
+  logic signed [ACC_W-1:0] total_q;
   logic [COUNT_W-1:0]    total_count;
 
   logic                  sum_valid;
   logic                  sum_parity;
   logic [ADDR_W-1:0]     sum_addr;
-  logic [SUM_W:0]        sum_i;
-  logic [SUM_W:0]        sum_q;
+  logic [ACC_W-1:0]      sum_i;
+  logic [ACC_W-1:0]      sum_q;
   logic [COUNT_W-1:0]    sum_count;
-  logic                  saturate_i;
-  logic                  saturate_q;
-  logic [SUM_W-1:0]      limited_i;
-  logic [SUM_W-1:0]      limited_q;
   logic [WORD_W-1:0]     sum_word;
   logic [WORD_W-1:0]     write_back_word;
 
@@ -143,18 +138,16 @@ module accum_bank
                   | ({WORD_W{select_write_back}} & write_back_word)
                   | sum_source;
 
-  assign old_i     = old_word[SUM_W-1:0];
-  assign old_q     = old_word[2*SUM_W-1:SUM_W];
-  assign old_count = old_word[WORD_W-1:2*SUM_W];
+  assign old_i     = old_word[ACC_W-1:0];
+  assign old_q     = old_word[2*ACC_W-1:ACC_W];
+  assign old_count = old_word[WORD_W-1:2*ACC_W];
 
-  // Add, one bit wider than the sum
-  assign total_i     = old_i + (SUM_W+1)'(signed'(read_i));
-  assign total_q     = old_q + (SUM_W+1)'(signed'(read_q));
+  // Exact add
+  assign total_i     = old_i + ACC_W'(signed'(read_i));
+  assign total_q     = old_q + ACC_W'(signed'(read_q));
   assign total_count = old_count + COUNT_W'(read_hit);
 
   // Sum register
-  // The sum is limited after this register, because the macro read data
-  // arrives late and leaves room only for the operand select and the add.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -173,20 +166,7 @@ module accum_bank
     sum_count  <= total_count;
   end
 
-  // Saturation
-  assign saturate_i = sum_i[SUM_W] ^ sum_i[SUM_W-1];
-  assign saturate_q = sum_q[SUM_W] ^ sum_q[SUM_W-1];
-  assign limited_i  = saturate_i ? {sum_i[SUM_W], {(SUM_W-1){~sum_i[SUM_W]}}} : sum_i[SUM_W-1:0];
-  assign limited_q  = saturate_q ? {sum_q[SUM_W], {(SUM_W-1){~sum_q[SUM_W]}}} : sum_q[SUM_W-1:0];
-  assign sum_word   = {sum_count, limited_q, limited_i};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ovf <= 1'b0;
-    end else begin
-      ovf <= sum_valid & (saturate_i | saturate_q);
-    end
-  end
+  assign sum_word = {sum_count, sum_q, sum_i};
 
   // Write-back register
   always_ff @(posedge clk) begin

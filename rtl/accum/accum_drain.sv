@@ -7,7 +7,7 @@ module accum_drain
 #(
   parameter int LANES  = 4,
   parameter int ADDR_W = 7,
-  parameter int WORD_W = 2 * SUM_W + COUNT_W
+  parameter int WORD_W = 2 * ACC_W + COUNT_W
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,

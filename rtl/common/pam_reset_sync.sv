@@ -10,6 +10,7 @@ module pam_reset_sync (
 );
 
   logic [2:0] stages;
+  logic [1:0] held;
 
   // Asynchronous assert, synchronised release
   always_ff @(posedge clk or negedge rst_async_n) begin
@@ -20,6 +21,12 @@ module pam_reset_sync (
     end
   end
 
-  assign rst_sync_n = test_mode ? rst_async_n : stages[2];
+  // The asynchronous assertion is retimed here, so that no data input of a
+  // synchronously reset register sees it in the middle of a cycle.
+  always_ff @(posedge clk) begin
+    held <= {held[0], stages[2]};
+  end
+
+  assign rst_sync_n = test_mode ? rst_async_n : held[1];
 
 endmodule

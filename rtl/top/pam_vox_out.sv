@@ -5,6 +5,7 @@
 module pam_vox_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        volume_start,
 
   // From the accumulation partition
   input  logic        vox_valid,
@@ -27,24 +28,38 @@ module pam_vox_out (
 
   localparam int DEPTH = 16;
 
-  logic [53:0] entry [DEPTH];
+  logic [54:0] entry [DEPTH];
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  fill;
   logic [4:0]  fill_next;
   logic        load;
-  logic [53:0] head;
-  logic [52:0] beat;
+  logic [54:0] head;
+  logic [53:0] beat;
+  logic        volume_first;
 
   assign head         = entry[read_pointer];
   assign load         = (fill != 5'd0) & (!m_axis_tvalid | m_axis_tready);
   assign fill_next    = fill + {4'd0, vox_valid} - {4'd0, load};
   assign tile_arrived = vox_valid & vox_last;
 
+  // Volume-start flag
+  // A volume starts only after the previous one has left m_axis, so the next
+  // voxel from the partition is voxel 0 of its tile 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      volume_first <= 1'b0;
+    end else if (volume_start) begin
+      volume_first <= 1'b1;
+    end else if (vox_valid) begin
+      volume_first <= 1'b0;
+    end
+  end
+
   // Buffer entries
   always_ff @(posedge clk) begin
     if (vox_valid) begin
-      entry[write_pointer] <= {vox_last, vox_count, vox_q, vox_i};
+      entry[write_pointer] <= {vox_last, volume_first, vox_count, vox_q, vox_i};
     end
   end
 
@@ -84,7 +99,7 @@ module pam_vox_out (
       m_axis_tlast  <= 1'b0;
     end else if (load) begin
       m_axis_tvalid <= 1'b1;
-      m_axis_tlast  <= head[53];
+      m_axis_tlast  <= head[54];
     end else if (m_axis_tready) begin
       m_axis_tvalid <= 1'b0;
     end
@@ -92,10 +107,10 @@ module pam_vox_out (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      beat <= head[52:0];
+      beat <= head[53:0];
     end
   end
 
-  assign m_axis_tdata = {11'd0, beat};
+  assign m_axis_tdata = {10'd0, beat};
 
 endmodule

@@ -339,6 +339,7 @@ module pambiche
   pam_vox_out u_vox_out (
     .clk           (stream_clk),
     .rst_n         (core_rst_n),
+    .volume_start  (volume_start),
     .vox_valid     (vox_valid),
     .vox_i         (vox_i),
     .vox_q         (vox_q),
