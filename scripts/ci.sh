@@ -58,11 +58,13 @@ function_check lane 4 & lane_function_pid=$!
 function_check accum 3 & accum_function_pid=$!
 lane_flow & lane_pid=$!
 other_levels & other_pid=$!
+python3 scripts/reset_retime.py > "$logs/reset_retime.log" 2>&1 & retime_pid=$!
 
 passed=0
 failed=0
 for step in function_pambiche:$top_pid function_lane:$lane_function_pid \
-            function_accum:$accum_function_pid lane_flow:$lane_pid early_levels:$other_pid; do
+            function_accum:$accum_function_pid lane_flow:$lane_pid early_levels:$other_pid \
+            reset_retime:$retime_pid; do
   name=${step%%:*}
   if wait "${step##*:}"; then
     echo "PASS  $name"

@@ -62,6 +62,7 @@ step targets_pambiche make pambiche-targets
 step flat_timing python3 scripts/flat_timing.py
 step idle_power make idle-power
 step xcheck make xcheck
+step reset_retime make reset-retime
 step full_volume make full-volume
 
 grep -h "^SIGNOFF" "$logs"/signoff_*.log
