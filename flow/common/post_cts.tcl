@@ -15,6 +15,10 @@ set block [ord::get_db_block]
 # The early clock is useful skew: the macro inputs have 50 ps of hold, while
 # their setup paths are short.
 set lift [expr {[info exists ::env(MACRO_CLOCK_LIFT)] ? $::env(MACRO_CLOCK_LIFT) : 1}]
+
+# Hardened partitions named in MACRO_CLOCK_ROOT tap the tree's first buffered
+# net instead, because their own insertion delay already makes them late.
+set root_masters [expr {[info exists ::env(MACRO_CLOCK_ROOT)] ? $::env(MACRO_CLOCK_ROOT) : {}}]
 set macros [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -82,7 +86,11 @@ dict for {key pin_names} $macros {
   # it drove up to 40 um of wire and spread the macros' arrivals over 60 ps.
   set tap $leaf
   set master [[lindex [dict get $parent $leaf] 1] getMaster]
-  for {set level 0} {$level < $lift && [dict exists $parent $tap]} {incr level} {
+  set levels $lift
+  if {[[$inst getMaster] getName] in $root_masters} {
+    set levels [dict size $parent]
+  }
+  for {set level 0} {$level < $levels && [dict exists $parent $tap]} {incr level} {
     set tap [lindex [dict get $parent $tap] 0]
   }
 

@@ -106,14 +106,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW)/common/post_cts.tcl
 
-# The parameter table hangs on the register tree as in the partitions. The
-# lanes and the accumulation partition stay on the tree builder's macro tree,
-# which clocks each of them earlier by the insertion delay that its view gives.
+# The parameter table and the partitions' clock pins hang on the register
+# tree. Balanced against the partitions' insertion delay, the top's few
+# registers were spread from 794 to 1,127 ps at SS, which the port registers'
+# skew limit cannot take. The partitions instead tap the tree's first level,
+# and the boundary paths carry the rest of their insertion delay: hold repair
+# pads the top's paths into the partitions, and the partitions' paths into the
+# top's registers lose it from their setup.
 export CTS_WIRE_LAYER         = M5
 export CTS_ROOT_GATE          = ICGx4_ASAP7_75t_L
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_LIFT       = 2
-export MACRO_CLOCK_SKIP       = lane accum
+export MACRO_CLOCK_SKIP       =
+export MACRO_CLOCK_ROOT       = lane accum
 export CTS_SNAPSHOTS          = 1
 
 export HOLD_SLACK_MARGIN      = 15
