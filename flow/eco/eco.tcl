@@ -46,6 +46,89 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Slew splits on the extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction reads slews a few percent above the flow's, and the
+# resizer below sees neither, because it works on its own estimate. Loads
+# within ECO_SLEW_MARGIN of their limit on the routed parasitics are therefore
+# split off here: each such net gets a buffer for each half of its loads,
+# placed at their centre, or one buffer half way to a single load.
+# The kit's default_max_transition, in ps
+set slew_limit  320.0
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set slew_bound  [expr {$slew_limit * (100 - $slew_margin) / 100.0}]
+set split_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} continue
+    if {[get_property $pin slew_max] > $slew_bound} {
+      dict set split_nets [$net getName] 1
+      break
+    }
+  }
+}
+utl::info FLW 962 "ECO: [dict size $split_nets] nets with loads above [format %.0f $slew_bound] ps on the routed parasitics."
+
+set scale [$block getDbUnitsPerMicron]
+set split_buffer [expr {[info exists ::env(ECO_SPLIT_BUFFER)] ? $::env(ECO_SPLIT_BUFFER) : "BUFx4f_ASAP7_75t_R"}]
+set split 0
+foreach name [dict keys $split_nets] {
+  set net [$block findNet $name]
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [$iterm getName] $x $y]
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    utl::warn FLW 963 "ECO: $name has no cell driver or no loads and is left as it is."
+    continue
+  }
+  if {[llength $loads] == 1} {
+    lassign [lindex $loads 0] pin x y
+    set groups [list [list [list $pin $x $y]]]
+    set places [list [list [expr {([lindex $driver 0] + $x) / 2}] [expr {([lindex $driver 1] + $y) / 2}]]]
+  } else {
+    # Halves along the longer side of the loads' box
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set places {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      lappend places [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  foreach group $groups place $places {
+    set pins [lmap load $group {get_pins [lindex $load 0]}]
+    lassign $place x y
+    insert_buffer -buffer_cell $split_buffer -net [get_nets $name] -load_pins $pins \
+      -location [list [expr {$x / double($scale)}] [expr {$y / double($scale)}]] \
+      -buffer_name eco_split_$split -net_name eco_split_net_$split
+    incr split
+  }
+  utl::info FLW 964 "ECO: $name split over [llength $groups] buffer(s), [llength $loads] loads."
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
