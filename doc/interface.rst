@@ -237,8 +237,14 @@ rst_n alone                               the volume is abandoned and the conver
 
 After ``presetn`` alone, the synchronised armed and core-in-reset levels start
 at their blocking value (armed, in reset), so no table access and no core
-register access is accepted until the true levels have crossed, two or three
+register access is accepted until the true levels have crossed, four or five
 ``pclk`` cycles later.
+
+Each reset synchroniser's output is retimed by two flip-flops, so a reset
+takes effect at the third rising edge of its clock after the reset input
+falls. Up to that edge ``s_axis`` and ``m_axis`` can still transfer beats,
+which belong to the abandoned volume, and after it ``s_axis_tready`` and
+``m_axis_tvalid`` are low.
 
 The interrupt ``irq`` is a ``pclk`` register set from the synchronised level
 of ``STATUS.DONE`` and ``CTRL.IRQ_EN``. After a write that clears DONE it

@@ -50,6 +50,8 @@ def volume_stream(table, tiles, window_source, defect=None, seed=0, bases=None):
             elif kind == "short":
                 beats = beats[:100]
                 last = [False] * 99 + [True]
+            elif kind == "split":
+                last[99] = True
 
             stream += [(data, tuser, flag) for data, flag in zip(beats, last)]
     return stream
@@ -73,17 +75,17 @@ def nominal_case(tiles, seed):
     return table, tiles, [volume_stream(table, tiles, echo_source(geometry, seed))]
 
 
-def error_case(defect, seed):
+def error_case(defect, seed, tiles=2):
     geometry = Geometry()
     table = geometry.table()
-    first = volume_stream(table, 2, echo_source(geometry, seed), defect, seed)
-    second = volume_stream(table, 2, echo_source(geometry, seed + 1))
-    return table, 2, [first, second]
+    first = volume_stream(table, tiles, echo_source(geometry, seed), defect, seed)
+    second = volume_stream(table, tiles, echo_source(geometry, seed + 1))
+    return table, tiles, [first, second]
 
 
 def saturate_case(seed):
     # Samples near -45 degrees turned by less than a quarter turn keep every
-    # I contribution of a tile one sign, so the sums clip in any arrival order.
+    # I contribution of a tile one sign, so every I sum is limited.
     geometry = Geometry()
     words = []
     for number in range(model.ORIGINS):
@@ -93,6 +95,66 @@ def saturate_case(seed):
     def source(number, origin, base, tile):
         return field.window(negative=tile % 2 == 1)
     return words, 2, [volume_stream(words, 2, source)]
+
+
+# Origins 0 to 12 add close to full scale, origin 13 takes about as much
+# away and origins 14 and 15 add little. A contribution reaches 0.71 * 2**20
+# only at a rotation of 45 degrees, so twelve pass 2**23 at best, and
+# thirteen are used because the rotation differs from voxel to voxel.
+ORDER_RISING         = range(0, 13)
+ORDER_FALLING        = 13
+ORDER_PHASE          = 12000
+ORDER_DEPENDENT_MIN  = 1024
+
+
+def saturate_order_case(seed):
+    geometry = Geometry()
+    words = []
+    for number in range(model.ORIGINS):
+        words += geometry.origin(number, gain=4095 - 3 * number,
+                                 phase_step=ORDER_PHASE + 40 * number).words()
+    generator = np.random.default_rng(seed)
+    constants = {}
+    for tile in range(2):
+        for number in range(model.ORIGINS):
+            backoff = int(generator.integers(0, 256))
+            if number in ORDER_RISING:
+                constants[tile, number] = (32767 - backoff, -32768 + backoff)
+            elif number == ORDER_FALLING:
+                constants[tile, number] = (-32768 + backoff, 32767 - backoff)
+            else:
+                constants[tile, number] = tuple(int(value) for value in
+                                                generator.integers(-256, 257, 2))
+
+    def source(number, origin, base, tile):
+        sample = constants[tile, number]
+        return {key: sample for beat in range(model.WIN_BEATS) for key in model.beat_quad(beat)}
+    return words, 2, [volume_stream(words, 2, source)]
+
+
+def saturating_sum(values):
+    """Sum with 24-bit saturation on every add, whose result depends on the order."""
+    total = 0
+    for value in values:
+        total = model.limit(total + value)
+    return total
+
+
+def order_dependence(converter):
+    """Voxels whose per-add saturating I or Q sum changes when the falling
+    origin comes ahead of the last rising one."""
+    swapped = list(range(model.ORIGINS))
+    swapped[ORDER_FALLING - 1], swapped[ORDER_FALLING] = ORDER_FALLING, ORDER_FALLING - 1
+    dependent = 0
+    for results in converter.contributions:
+        by_origin = dict(results)
+        for index in range(model.TILE_VOXELS):
+            for part in (1, 2):
+                values = [by_origin[number][index][part] for number in range(model.ORIGINS)]
+                if saturating_sum(values) != saturating_sum(values[k] for k in swapped):
+                    dependent += 1
+                    break
+    return dependent
 
 
 def worstcase_case(seed):
@@ -181,21 +243,26 @@ def second_scene_case(seed):
 # Output
 # ============================================================================
 
-def write_case(name, table, tiles, volumes, expect_win_err, expect_overflow, counts=None):
+def write_case(name, table, tiles, volumes, expect_win_err, expect_limited, counts=None,
+               check=None):
     stream = [beat for volume in volumes for beat in volume]
     converter = model.Converter(table, tiles).run(stream)
     output = converter.output
 
-    if not converter.order_free:
-        raise SystemExit(f"{name}: a saturated sum depends on the arrival order")
-    if converter.win_err != expect_win_err or converter.overflow != expect_overflow:
-        raise SystemExit(f"{name}: win_err {converter.win_err} overflow {converter.overflow}")
+    limited = converter.limited > 0
+    if converter.win_err != expect_win_err or limited != expect_limited:
+        raise SystemExit(f"{name}: win_err {converter.win_err} limited voxels {converter.limited}")
     if len(converter.volumes) != len(volumes):
         raise SystemExit(f"{name}: {len(converter.volumes)} volumes out of {len(volumes)}")
     if counts is not None:
         seen = sorted({(data >> 48) & 31 for data, _ in output})
         if seen != counts:
             raise SystemExit(f"{name}: voxel counts {seen}, expected {counts}")
+    starts = [index for index, (data, _) in enumerate(output) if data & model.VOLUME_START]
+    if starts != [volume["first_output"] for volume in converter.volumes]:
+        raise SystemExit(f"{name}: volume-start flags at voxels {starts}")
+    if check is not None:
+        check(name, converter)
 
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
@@ -207,14 +274,22 @@ def write_case(name, table, tiles, volumes, expect_win_err, expect_overflow, cou
     with open(os.path.join(folder, "expect.hex"), "w") as handle:
         handle.writelines(f"{int(tlast) << 64 | data:017x}\n" for data, tlast in output)
     config = [len(stream), len(output), tiles, len(volumes), int(converter.win_err),
-              int(converter.overflow), len(stream) - len(volumes[-1]), 0]
+              int(limited), len(stream) - len(volumes[-1]), 0]
     with open(os.path.join(folder, "config.hex"), "w") as handle:
         handle.writelines(f"{value:08x}\n" for value in config)
 
     tiles_out = [volume["tiles"] for volume in converter.volumes]
-    print(f"{name:12s} {len(stream):6d} stream beats {len(output):5d} voxel beats "
-          f"tiles {tiles_out} win_err {int(converter.win_err)} "
-          f"overflow {int(converter.overflow)}")
+    limited_out = [volume["limited"] for volume in converter.volumes]
+    print(f"{name:14s} {len(stream):6d} stream beats {len(output):5d} voxel beats "
+          f"tiles {tiles_out} win_err {int(converter.win_err)} limited {limited_out}")
+
+
+def check_order_dependence(name, converter):
+    dependent = order_dependence(converter)
+    print(f"{name:14s} {dependent} voxels change under per-add saturation with origin "
+          f"{ORDER_FALLING} ahead of origin {ORDER_FALLING - 1}")
+    if dependent < ORDER_DEPENDENT_MIN:
+        raise SystemExit(f"{name}: only {dependent} voxels depend on the arrival order")
 
 
 def main():
@@ -224,9 +299,13 @@ def main():
                counts=[6, 16])
     write_case("err_long", *error_case(("long", 1, 3), seed=15), True, False, counts=[16])
     write_case("err_short", *error_case(("short", 0, 9), seed=17), True, False, counts=[16])
+    write_case("err_split", *error_case(("split", 2, 5), seed=25, tiles=4), True, False,
+               counts=[6, 16])
     write_case("saturate", *saturate_case(seed=19), False, True, counts=[16])
+    write_case("saturate_order", *saturate_order_case(seed=27), False, True, counts=[16],
+               check=check_order_dependence)
     table, tiles, volumes, frame, offset = worstcase_case(seed=21)
-    print(f"worstcase    origin {frame} moved to voxel {offset}")
+    print(f"{'worstcase':14s} origin {frame} moved to voxel {offset}")
     write_case("worstcase", table, tiles, volumes, False, False, counts=[16])
     write_case("second_scene", *second_scene_case(seed=23), False, False)
     return 0

@@ -15,6 +15,9 @@ TILE_VOXELS  = 1024
 MAX_TILES    = 512
 SUM_MAX      = (1 << 23) - 1
 SUM_MIN      = -(1 << 23)
+CTB_MAX      = (1 << 20) - 1
+CTB_MIN      = -(1 << 20)
+VOLUME_START = 1 << 53
 RANGE_LIMIT  = 15 * 256
 LATERAL_LIMIT = 7 * 256
 
@@ -257,54 +260,43 @@ def contribution(origin, base, banks, half, x, y, z):
 # Accumulation
 # ============================================================================
 
+def limit(total):
+    return min(max(total, SUM_MIN), SUM_MAX)
+
+
 class TileSums:
-    """Saturating 24-bit I and Q sums and 5-bit counts of one tile."""
+    """Exact I and Q sums and 5-bit counts of one tile, limited to 24 bits on output."""
 
     def __init__(self):
         self.sum_i = [0] * TILE_VOXELS
         self.sum_q = [0] * TILE_VOXELS
         self.count = [0] * TILE_VOXELS
-        self.positive_i = [0] * TILE_VOXELS
-        self.negative_i = [0] * TILE_VOXELS
-        self.positive_q = [0] * TILE_VOXELS
-        self.negative_q = [0] * TILE_VOXELS
-        self.overflow = False
 
     def add(self, index, hit, ci, cq):
-        self.sum_i[index] = self._saturate(self.sum_i[index] + ci)
-        self.sum_q[index] = self._saturate(self.sum_q[index] + cq)
+        # The contribution bus is 21 bits wide, and sixteen such values keep
+        # the exact sum within the banks' 25 bits.
+        if not (CTB_MIN <= ci <= CTB_MAX and CTB_MIN <= cq <= CTB_MAX):
+            raise ArithmeticError(f"contribution {ci} {cq} does not fit 21 bits")
+        self.sum_i[index] += ci
+        self.sum_q[index] += cq
         if hit:
             self.count[index] = (self.count[index] + 1) & 31
-        self.positive_i[index] += max(ci, 0)
-        self.negative_i[index] += min(ci, 0)
-        self.positive_q[index] += max(cq, 0)
-        self.negative_q[index] += min(cq, 0)
 
-    def _saturate(self, total):
-        if total > SUM_MAX:
-            self.overflow = True
-            return SUM_MAX
-        if total < SUM_MIN:
-            self.overflow = True
-            return SUM_MIN
-        return total
+    def limited(self, index):
+        return any(not SUM_MIN <= total <= SUM_MAX
+                   for total in (self.sum_i[index], self.sum_q[index]))
 
-    def order_free(self, index):
-        """True when every arrival order of the contributions gives this sum."""
-        for positive, negative in ((self.positive_i[index], self.negative_i[index]),
-                                   (self.positive_q[index], self.negative_q[index])):
-            same_sign = positive == 0 or negative == 0
-            never_clips = positive <= SUM_MAX and negative >= SUM_MIN
-            if not (same_sign or never_clips):
-                return False
-        return True
+    def limited_voxels(self):
+        return sum(self.limited(index) for index in range(TILE_VOXELS))
 
-    def beats(self):
+    def beats(self, volume_start):
         out = []
         for index in range(TILE_VOXELS):
-            data = ((self.sum_i[index] & 0xFFFFFF)
-                    | (self.sum_q[index] & 0xFFFFFF) << 24
+            data = ((limit(self.sum_i[index]) & 0xFFFFFF)
+                    | (limit(self.sum_q[index]) & 0xFFFFFF) << 24
                     | self.count[index] << 48)
+            if volume_start and index == 0:
+                data |= VOLUME_START
             out.append((data, index == TILE_VOXELS - 1))
         return out
 
@@ -359,15 +351,25 @@ class Lane:
             self.banks.write_beat(self.half, beat, data)
 
 
-def compute_tile(origins, tile, windows, lanes):
-    sums = TileSums()
+def tile_contributions(origins, tile, windows, lanes):
+    """Per window, its origin number and the results (hit, ci, cq) of voxels 0 to 1023."""
+    results = []
     for window in windows:
         lane = lanes[window.origin_number % 4]
         lane.load(window)
         origin = origins[window.origin_number]
+        voxels = []
         for index in range(TILE_VOXELS):
             x, y, z = voxel_position(tile, index)
-            hit, ci, cq = contribution(origin, window.base, lane.banks, lane.half, x, y, z)
+            voxels.append(contribution(origin, window.base, lane.banks, lane.half, x, y, z))
+        results.append((window.origin_number, voxels))
+    return results
+
+
+def compute_tile(results):
+    sums = TileSums()
+    for _, voxels in results:
+        for index, (hit, ci, cq) in enumerate(voxels):
             sums.add(index, hit, ci, cq)
     return sums
 
@@ -391,9 +393,9 @@ class Converter:
         self.lanes = [Lane() for _ in range(4)]
         self.state = self.EXPECT_START
         self.win_err = False
-        self.overflow = False
-        self.order_free = True
+        self.limited = 0
         self.output = []
+        self.contributions = []
         self.volumes = []
         self.volume_tiles = 0
         self.tile = 0
@@ -450,7 +452,7 @@ class Converter:
             self.volume_tiles = self.tiles_register
             self.tile = 0
             self.expected = 0
-            self.volumes.append({"first_output": len(self.output), "tiles": 0})
+            self.volumes.append({"first_output": len(self.output), "tiles": 0, "limited": 0})
         else:
             first = self.tile == 0 and self.expected == 0
             if user["origin"] != self.expected or user["volume_start"] != first:
@@ -478,11 +480,14 @@ class Converter:
                 self.state = self.EXPECT_START
 
     def tile_done(self):
-        sums = compute_tile(self.origins, self.tile, self.windows, self.lanes)
-        self.overflow |= sums.overflow
-        self.order_free &= all(sums.order_free(index) for index in range(TILE_VOXELS))
-        self.output.extend(sums.beats())
+        results = tile_contributions(self.origins, self.tile, self.windows, self.lanes)
+        sums = compute_tile(results)
+        limited = sums.limited_voxels()
+        self.contributions.append(results)
+        self.limited += limited
+        self.output.extend(sums.beats(volume_start=self.tile == 0))
         self.volumes[-1]["tiles"] += 1
+        self.volumes[-1]["limited"] += limited
         self.windows = []
         self.tile += 1
         self.expected = 0
