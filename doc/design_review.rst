@@ -158,3 +158,69 @@ below keeps the failing case and the change.
        stays an open item.
      - accumulation global route (0 overflows) and detailed route (0
        violations); floorplan target check
+
+3. Second review
+================
+
+A second review of the plan worked six more cases through it. The table
+below keeps each case that held for the plan, what the design does about
+it, and the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - An origin mismatch mid-volume leaves the unfinished tile's partial
+       sums in its macros, and the next volume's tile of the same parity
+       adds onto them.
+     - serious
+     - Already in the design: the fill completes the unfinished tile with
+       zero windows, so it drains and is zeroed behind the drain before the
+       volume ends. Clearing ``CTRL.ARM`` lets the volume finish.
+     - case ``err_split`` compared in full; disarm in mid-volume in the
+       bench
+   * - R16
+     - Sums that saturate on every add depend on the order in which the
+       lanes' contributions arrive, which output backpressure changes.
+     - serious
+     - The banks add exactly in 25 bits, and the drain limits each sum to
+       24 bits and raises ``ovf`` for each limited voxel.
+     - case ``saturate_order`` behind an output stall
+   * - R17
+     - After ``rst_n`` alone mid-volume, the remains of the old volume are
+       taken as a new volume from the wrong tile, and every later volume
+       stays shifted.
+     - serious
+     - Already in the design: after arming, the fill takes a volume only
+       from a window with the volume-start flag and origin 0, and a flag on
+       any other window is a mismatch.
+     - bench run ``test=core_reset`` with the old volume's remains
+   * - R18
+     - An asynchronous reset assertion reaches the data inputs of
+       synchronously reset registers mid-cycle, so the bridge can send a
+       request with part of its address and data reset.
+     - serious
+     - Each reset synchroniser's output passes two flip-flops without
+       asynchronous reset, which drive every synchronous reset and gate
+       enable.
+     - reset retime check (``make reset-retime``, in CI)
+   * - R19
+     - The voxel stream has no volume marker, so a receiver cannot realign
+       after an abandoned volume or a core reset.
+     - minor
+     - ``m_axis_tdata`` bit 53 marks voxel 0 of tile 0 of every volume.
+     - every case compared in full; the first beat after a core reset
+   * - R20
+     - A window half released when the lane starts its other window could
+       be refilled while its last voxels are still in the pipeline.
+     - serious
+     - Already in the design: a half stays busy until its window's last
+       contribution leaves the lane, and ``win_ready`` waits for it.
+     - lane RTL assertion on writing a busy half; bench run
+       ``test=stalls`` with all lanes released together
