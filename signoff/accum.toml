@@ -6,8 +6,9 @@ include = "signoff/accum.limits.toml"
 design  = "designs/accum.json"
 
 [vars]
-# The final database is the timing ECO of the routed one (flow/final.txt).
-run = "build/accum/results/asap7/accum/eco"
+# The final database is the routed one (flow/final.txt): the slew ECO of run 4
+# stopped in the router (DRT-1231), so no ECO database is signed off.
+run = "build/accum/results/asap7/accum/base"
 
 [files]
 synth = "$run/1_2_yosys.v"

@@ -86,12 +86,17 @@ dict for {key pin_names} $macros {
   # it drove up to 40 um of wire and spread the macros' arrivals over 60 ps.
   set tap $leaf
   set master [[lindex [dict get $parent $leaf] 1] getMaster]
-  set levels $lift
   if {[[$inst getMaster] getName] in $root_masters} {
-    set levels [dict size $parent]
-  }
-  for {set level 0} {$level < $levels && [dict exists $parent $tap]} {incr level} {
-    set tap [lindex [dict get $parent $tap] 0]
+    # Up to the net below the clock port's, so that the port drives no long wire
+    set level 0
+    while {[dict exists $parent $tap] && [dict exists $parent [lindex [dict get $parent $tap] 0]]} {
+      set tap [lindex [dict get $parent $tap] 0]
+      incr level
+    }
+  } else {
+    for {set level 0} {$level < $lift && [dict exists $parent $tap]} {incr level} {
+      set tap [lindex [dict get $parent $tap] 0]
+    }
   }
 
   set name macro_clkbuf_$added

@@ -150,13 +150,23 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # Only new and resized cells move: the rest are locked around legalisation.
+# The moving cells keep a site clear on each side, because a split buffer
+# placed against a flip-flop left its scan enable pin without an access
+# point in the router (accumulation ECO, DRT-1231).
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend moving $name
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
+}
+if {[llength $moving]} {
+  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {

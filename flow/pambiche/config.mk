@@ -103,7 +103,7 @@ export PAMBICHE_SPARE_NEAR    = u_core_regs 2
 # Port budgets follow the built tree, so timing repair waits for the SDC to be
 # read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW)/common/pre_cts.tcl
+export PRE_CTS_TCL            = $(FLOW)/pambiche/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW)/common/post_cts.tcl
 
 # The parameter table and the partitions' clock pins hang on the register
@@ -116,6 +116,13 @@ export POST_CTS_TCL           = $(FLOW)/common/post_cts.tcl
 export CTS_WIRE_LAYER         = M5
 export CTS_ROOT_GATE          = ICGx4_ASAP7_75t_L
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# The top's registers are sparse over a 412 um die, so the tree builder
+# repeats its own long branches every 60 um, where the later long-wire repair
+# placed its buffers unevenly, and balances the gated tree's levels against
+# the ungated one.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -distance_between_buffers 60 -buf_list $(CTS_BUF_LIST)
 export MACRO_CLOCK_LIFT       = 2
 export MACRO_CLOCK_SKIP       =
 export MACRO_CLOCK_ROOT       = lane accum
