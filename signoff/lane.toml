@@ -6,8 +6,8 @@ include = "signoff/lane.limits.toml"
 design  = "designs/lane.json"
 
 [vars]
-# The final database is the timing ECO of the routed one (flow/final.txt).
-run = "build/lane/results/asap7/lane/eco"
+# The final database is the routed one (flow/final.txt).
+run = "build/lane/results/asap7/lane/base"
 
 [files]
 synth = "$run/1_2_yosys.v"

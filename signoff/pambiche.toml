@@ -47,7 +47,7 @@ output_ns = [0.0, 2.0]
 [[macro]]
 name = "lane"
 lef  = "$views/lane.lef"
-gds  = "build/lane/results/asap7/lane/eco/6_final.gds"
+gds  = "build/lane/results/asap7/lane/base/6_final.gds"
 lib  = { slow = "$views/lane_slow.lib", typical = "$views/lane_typical.lib", fast = "$views/lane_fast.lib" }
 
 [[macro]]
