@@ -141,6 +141,7 @@ $(LEVELS:%=%-eco): %-eco:
 	  cp build/$*/results/asap7/$*/base/6_final.$$suffix build/$*/results/asap7/$*/eco/6_0_routed.$$suffix; \
 	done
 	$(call orfs_variant,$*,eco) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_PINS=$(wildcard $(ROOT)/flow/$*/eco_slew_pins.txt) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call orfs_variant,$*,eco) do-finish do-gds
 

@@ -50,24 +50,41 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Sign-off's extraction reads slews a few percent above the flow's, and the
-# resizer below sees neither, because it works on its own estimate. Loads
-# within ECO_SLEW_MARGIN of their limit on the routed parasitics are therefore
-# split off here: each such net gets a buffer for each half of its loads,
-# placed at their centre, or one buffer half way to a single load.
+# resizer below sees neither, because it works on its own estimate. The nets
+# of the pins that sign-off listed (ECO_SLEW_PINS), or else of the loads within
+# ECO_SLEW_MARGIN of their limit on the routed parasitics, are therefore split
+# here: each gets a buffer for each half of its loads, placed at their centre,
+# or one buffer half way to a single load.
 # The kit's default_max_transition, in ps
 set slew_limit  320.0
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set slew_bound  [expr {$slew_limit * (100 - $slew_margin) / 100.0}]
 set split_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins -quiet [$iterm getName]]
-    if {$pin eq ""} continue
-    if {[get_property $pin slew_max] > $slew_bound} {
-      dict set split_nets [$net getName] 1
-      break
+if {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
+  # Pins that sign-off found over the limit, one a line
+  set stream [open $::env(ECO_SLEW_PINS)]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    # The database keeps bus brackets in names escaped
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $line]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 965 "ECO: slew pin $line is not in the design."
+    }
+    dict set split_nets [[$iterm getNet] getName] 1
+  }
+  close $stream
+} else {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} continue
+      if {[get_property $pin slew_max] > $slew_bound} {
+        dict set split_nets [$net getName] 1
+        break
+      }
     }
   }
 }
