@@ -43,6 +43,13 @@ lane     route 1      GDS                      +5.8     0         n/a      0    
 top      place 3      placement                -53.7    -211.2    n/a      n/a            n/a    n/a
 top      place 4      placement                0        0         n/a      n/a            n/a    1,665.0
 top      cts trial    global route, stopped    -473.6   -47,745   +15.0    0              n/a    n/a
+accum    place 4      placement                +42.3    0         n/a      n/a            n/a    1,844.3
+accum    route 4      GDS, sign-off            +27.8    0         +10.0    0              0      1,977.3
+accum    eco 2        ECO, stopped in DRT      n/a      n/a       n/a      n/a            n/a    n/a
+accum    eco 3        ECO, stopped in DRT      n/a      n/a       n/a      n/a            n/a    n/a
+lane     route 2      GDS                      +5.8     0         +15.0    0              0      n/a
+top      cts trial 2  clock tree               n/a      n/a       -123.2   n/a            n/a    n/a
+top      cts trial 3  clock tree               +2.4     0         -32.8    n/a            n/a    n/a
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -56,3 +63,12 @@ Accumulation route 3 and lane route 1 are the first full pass's partitions
 with M5 straps 2.7 um apart (commit 3bebc21). The accumulation figures of
 route 3 and ECO 1 are sign-off's (SS setup, FF hold); the lane's are the
 flow's own, ahead of its ECO and sign-off.
+
+Accumulation route 4, lane route 2 and the top's trials 2 and 3 are the
+second pass, after the RTL changes of the second plan review (commits
+80f669a to 9edaf6e). The accumulation figures of route 4 are sign-off's; the
+lane's are the flow's own. Lane route 2 repeats route 1's figures, because
+the lane's RTL did not change. Both accumulation ECOs stopped in detailed
+routing with DRT-1231 on a scan enable pin of an unchanged flip-flop
+(runs/accum/signoff2.rst). The top's trials ran on the partitions' clock
+tree views (runs/pambiche/cts_trials2.rst).
