@@ -14,3 +14,14 @@ accum,setup_slack_ns,0.027766
 accum,synth_cells,10846
 accum,timed_endpoints,11578
 accum,wire_length_um,133573
+lane,bench_idle_end_ns,16168
+lane,bench_idle_start_ns,14168
+lane,bench_volume_cycles,2.12383e+06
+lane,excepted_endpoints,0
+lane,exceptions,4
+lane,hold_slack_ns,0.006172
+lane,period_ns,1
+lane,power_mw,96.6678
+lane,setup_slack_ns,0.005803
+lane,synth_cells,59421
+lane,wire_length_um,271120
