@@ -122,7 +122,7 @@ column names the test or run that covers it.
 2. Changes after the review
 ===========================
 
-Two measured results changed the architecture after the review. Each was
+Three measured results changed the architecture after the review. Each was
 worked through against the requirements in the same way, and the table
 below keeps the failing case and the change.
 
@@ -158,6 +158,16 @@ below keeps the failing case and the change.
        stays an open item.
      - accumulation global route (0 overflows) and detailed route (0
        violations); floorplan target check
+   * - R21
+     - Balanced against the partitions' insertion delay (300 to 361 ps for a
+       lane at SS), the top's small register tree was padded with delay
+       buffers and spread from 794 to 1,127 ps, and setup missed by 474 ps.
+     - serious
+     - The partitions' clock pins are fed one buffer below the ``clk`` pin,
+       the stream gate stands beside the pin, and hold repair pads the
+       boundary paths.
+     - top clock tree trials 2 and 3; top route 1 (setup met after global
+       routing)
 
 3. Second review
 ================

@@ -444,6 +444,14 @@ a volume until its last voxel has left the voxel output. Window write ports,
 phase counters, pin registers and control stay on the ungated clock. Clock
 gates take ``scan_en`` on their test enable.
 
+The top's clock tree starts at the ``clk`` pin, beside which the stream gate
+stands, so the gated and ungated trees share their root. The partitions'
+clock pins are fed from the net one buffer below the pin instead of being
+balanced against their views' insertion delay, because that balance spread
+the top's few registers over 333 ps. Each partition's own tree then puts its
+registers near the top's register latency, and hold repair pads the
+boundary paths for the rest.
+
 The crossings are listed below.
 
 =============================  =========  ============================================
