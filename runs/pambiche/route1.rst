@@ -19,19 +19,19 @@ commit 9edaf6e).
 2. Results
 ==========
 
-The following table gives the flow's own figures at each stage, in ps, with
-the repair margins of 20 ps (setup) and 15 ps (hold) still in them where
-noted.
+The following table gives the flow's own figures at each stage, in ps,
+after that stage's repair, whose margins are 20 ps for setup and 15 ps for
+hold.
 
 ================  ========  ========  ======  =========  ===============
 Stage             WNS       TNS       Hold    Overflow   Cells (area)
 ================  ========  ========  ======  =========  ===============
 placement         +62.7     0         -22.4   n/a        21,333 (2,105.0)
-clock tree        -41.7 m   -41.7     +15.0 m n/a        n/a
-global route      +21.5 m   0         +15.1 m 0          23,823 (2,369.8)
+clock tree        -41.7     -41.7     +15.0   n/a        n/a
+global route      +21.5     0         +15.1   0          23,823 (2,369.8)
 ================  ========  ========  ======  =========  ===============
 
-``m`` marks the repair's own figure, which counts its margin. The only setup
+The only setup
 miss after the tree was the stream root gate's enable, which comes from
 registers across the die to the gate beside the clock pin; the repair after
 global routing closed it. Global routing used 5.6% of the tracks with no
@@ -42,6 +42,11 @@ overflow on any layer.
    M2   997259  71445  7.16%   0 / 0 / 0
    M6   903608  78748  8.71%   0 / 0 / 0
    M7  1460162  12699  0.87%   0 / 0 / 0
+
+On the placed top the floorplan and scan target check passes (379 ports on
+their edges, four chains of 798, 798, 798 and 110 flip-flops, routing on M2
+to M7), and so does the early sign-off (``make pambiche-early``: 5 checks,
+among them the constraints and the SDC).
 
 Detailed routing is slow on this die. Its first pass took 46 minutes and
 ended with 5,685 violations, and its second pass was still running 26
