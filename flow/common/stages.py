@@ -43,8 +43,8 @@ LATER = {
 }
 
 
-# Scripts that read results but are no part of the flow
-OFF_FLOW = {"grt_trial.tcl", "report_clock.tcl", "routed_image.tcl"}
+# Files that read results or feed the ECO alone, and are no part of the flow
+OFF_FLOW = {"grt_trial.tcl", "report_clock.tcl", "routed_image.tcl", "eco_slew_pins.txt"}
 
 
 def sources_of(level):
