@@ -88,7 +88,11 @@ if {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
     }
   }
 }
-utl::info FLW 962 "ECO: [dict size $split_nets] nets with loads above [format %.0f $slew_bound] ps on the routed parasitics."
+if {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
+  utl::info FLW 962 "ECO: [dict size $split_nets] nets hold the pins of $::env(ECO_SLEW_PINS)."
+} else {
+  utl::info FLW 962 "ECO: [dict size $split_nets] nets with loads above [format %.0f $slew_bound] ps on the routed parasitics."
+}
 
 set scale [$block getDbUnitsPerMicron]
 set split_buffer [expr {[info exists ::env(ECO_SPLIT_BUFFER)] ? $::env(ECO_SPLIT_BUFFER) : "BUFx4f_ASAP7_75t_R"}]
