@@ -48,13 +48,34 @@ their edges, four chains of 798, 798, 798 and 110 flip-flops, routing on M2
 to M7), and so does the early sign-off (``make pambiche-early``: 5 checks,
 among them the constraints and the SDC).
 
-Detailed routing is slow on this die. Its first pass took 46 minutes and
-ended with 5,685 violations, and its second pass was still running 26
-minutes later.
+Detailed routing took 92 minutes and ended with no violation.
 
-3. Not yet run
-==============
+==========  ==========  ======================
+Pass        Violations  Time
+==========  ==========  ======================
+0           5,685       46 min
+1           593         37 min
+2 to 6      406 to 4    9 min
+7           0
+==========  ==========  ======================
 
-Sign-off of the top, the flat timing runs, the top's scan shift, spare-cell
-and figure checks and the idle power run all need the routed top and had
-not run when this record was written.
+3. Lost results
+===============
+
+The routed database did not survive. While the run was in detailed routing,
+the stage check's own script (``flow/common/stages.py``) was edited, and it
+counted itself among every level's floorplan inputs. The final stage's call
+of the check then found the floorplan changed and removed the top's results
+from the floorplan on, ``5_route.odb`` among them, so the final stage
+stopped.
+
+::
+
+   stages: pambiche floorplan inputs changed, removing 8 results
+   stages: pambiche place inputs changed, removing 8 results
+   [ERROR ORD-0007] .../pambiche/base/5_route.odb does not exist.
+
+The check now leaves itself out of the hashed inputs. The top was restarted
+from placement on the same settings, and its sign-off, the flat timing runs,
+the top's scan shift, spare and figure checks, the idle power run and the
+hand-off views still wait for a routed top.
