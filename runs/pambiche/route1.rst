@@ -48,15 +48,15 @@ their edges, four chains of 798, 798, 798 and 110 flip-flops, routing on M2
 to M7), and so does the early sign-off (``make pambiche-early``: 5 checks,
 among them the constraints and the SDC).
 
-Detailed routing took 92 minutes and ended with no violation.
+Detailed routing took 90 minutes (5,499 s with its set-up) and ended with no
+violation.
 
 ==========  ==========  ======================
 Pass        Violations  Time
 ==========  ==========  ======================
 0           5,685       46 min
 1           593         37 min
-2 to 6      406 to 4    9 min
-7           0
+2 to 6      406 to 0    about 10 min
 ==========  ==========  ======================
 
 3. Lost results
