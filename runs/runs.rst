@@ -50,6 +50,7 @@ accum    eco 3        ECO, stopped in DRT      n/a      n/a       n/a      n/a  
 lane     route 2      GDS                      +5.8     0         +15.0    0              0      n/a
 top      cts trial 2  clock tree               n/a      n/a       -123.2   n/a            n/a    n/a
 top      cts trial 3  clock tree               +2.4     0         -32.8    n/a            n/a    n/a
+top      route 1      detailed route, lost     +21.5    0         +15.1    0              0      2,369.8
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -71,4 +72,6 @@ lane's are the flow's own. Lane route 2 repeats route 1's figures, because
 the lane's RTL did not change. Both accumulation ECOs stopped in detailed
 routing with DRT-1231 on a scan enable pin of an unchanged flip-flop
 (runs/accum/signoff2.rst). The top's trials ran on the partitions' clock
-tree views (runs/pambiche/cts_trials2.rst).
+tree views (runs/pambiche/cts_trials2.rst). Top route 1's figures are the
+flow's after global routing and the router's count; its routed database was
+removed by the stage check (runs/pambiche/route1.rst).

@@ -17,8 +17,8 @@ The design is **not signed off**. This is the second full pass, after a
 second review of the plan changed the RTL (exact 25-bit sums limited at the
 drain, retimed reset assertion, a volume-start flag on `m_axis`; design
 review, section 3). Both partitions were rebuilt from synthesis to GDS and
-signed off as far as the items in `signoff/pending`; the top was rebuilt on
-their routed views. The RTL froze at 2c529d2 (specification, section 1.3),
+signed off as far as the items in `signoff/pending`; the top was placed and
+routed on their routed views, and its routed database was lost. The RTL froze at 2c529d2 (specification, section 1.3),
 and every change since names its reason.
 
 - All twelve bench runs pass on the RTL (10.8 s of simulation), with the
@@ -36,10 +36,17 @@ and every change since names its reason.
   the final netlist with the RTL (790 registers' next states differ in the
   tool's random runs; equivalence with the synthesised netlist and gate
   simulation pass).
-- Top: TOP_STATUS
+- Top, route 1 on the partitions' routed views, with a new clock tree (the
+  stream gate beside the `clk` pin, the partitions fed one buffer below it;
+  design review, R21): setup +21.5 ps and hold +15.1 ps after global
+  routing, no overflow, detailed routing clean after 90 minutes. The routed
+  database was then removed by the flow's stage check, because its script
+  was edited during the run (runs/pambiche/route1.rst). The top's sign-off,
+  flat timing, the top's own checks on a routed top, idle power on the final
+  netlists and the hand-off views have therefore not run.
 - The lane is 2.5 times the planned size (55,783 logic cells against an
   estimate of 22,000), so the die is 412 x 274.7 um and the design places
-  about 270,000 cells against the estimate of 118,000.
+  about 305,000 cells against the estimate of 118,000.
 - The accumulation partition starts at 38.4% utilization against the
   specification's 46% (design review, R14).
 
@@ -56,19 +63,19 @@ planned loads.
 | Hold at FF, accum | >= 0 at sign-off | +10.0 ps | runs/accum/signoff2.rst, route 4 (80f669a) |
 | Setup at SS, lane | 0 at sign-off | +5.8 ps | lane route 2 sign-off (80f669a) |
 | Hold at FF, lane | >= 0 at sign-off | +6.2 ps | lane route 2 sign-off (80f669a) |
-| Setup at SS, top | 0 at sign-off | TOP_SETUP | TOP_RUN |
-| SLVT share | at most 35% | accum 10.7%, lane 14.7% (routed); top TOP_SLVT | scripts/level_figures.tcl on the final databases |
+| Setup at SS, top | 0 at sign-off | not signed off; flow +21.5 ps after global routing | runs/pambiche/route1.rst (9edaf6e) |
+| SLVT share | at most 35% | accum 10.7%, lane 14.7% (routed); top not measured on this pass | scripts/level_figures.tcl on the final databases |
 | Static IR drop, partitions | at most 0.6% each | accum 0.526%, lane 0.51% | accum route 4, lane route 2 sign-off (80f669a) |
-| Static IR drop, top | at most 1.4% | TOP_IR | TOP_RUN |
-| Idle power against full load | at most 15% | TOP_IDLE | scripts/idle_power.py |
-| Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um; lane 3.07%, 9.3 um (routed); top TOP_SPARES | scripts/spare_map.py on the final databases |
+| Static IR drop, top | at most 1.4% | not yet run on a routed top; 2.84% VDD at the floorplan of an earlier outline (est.) | runs/pambiche/ir_floorplan.rst (a552282) |
+| Idle power against full load | at most 15% | 10.7% on placed and clock tree netlists of the first pass, not yet on final ones | scripts/idle_power.py development run |
+| Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um; lane 3.07%, 9.3 um (routed); top not measured on this pass | scripts/spare_map.py on the final databases |
 | Lane starting utilization | 54% | 53.9% | lane route 2 (80f669a) |
 | Accum starting utilization | 46% | 38.4% (open) | accum route 4 (80f669a) |
-| Top outline | 1.5:1 | 412 x 274.7 um | top route 1 |
+| Top outline | 1.5:1 | 412 x 274.7 um | runs/pambiche/route1.rst |
 | Channels between partitions | at most 12 um | 6.3 um between columns, 8.1 to 8.4 um between rows | runs/pambiche/cts_trial.rst |
-| Routing | no violation | accum and lane 0 router violations, DRC and LVS pass; top TOP_DRC | sign-off runs |
-| Placed cells, all levels | about 118,000 (estimate) | about 281,000 (4 x 66,667 lane, 14,148 accum, TOP_CELLS top) | route 2, route 4, top route 1 |
-| Sign-off | SIGNOFF PASS at every level | accum FAIL (slew on 1 pin open; record); lane FAIL (rtl comparison, record; slew open); top TOP_SIGNOFF | sign-off runs |
+| Routing | no violation | accum and lane 0 router violations, DRC and LVS pass; top 0 router violations (database lost) | sign-off runs |
+| Placed cells, all levels | about 118,000 (estimate) | about 305,000 (4 x 66,667 lane, 14,148 accum, 23,823 top) | lane route 2, accum route 4, top route 1 after global routing |
+| Sign-off | SIGNOFF PASS at every level | accum FAIL (slew on 1 pin open; record); lane FAIL (rtl comparison, record; slew open); top not run | sign-off runs |
 
 ## Repository
 
