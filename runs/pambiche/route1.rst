@@ -76,6 +76,8 @@ stopped.
    [ERROR ORD-0007] .../pambiche/base/5_route.odb does not exist.
 
 The check now leaves itself out of the hashed inputs. The top was restarted
-from placement on the same settings, and its sign-off, the flat timing runs,
+from placement on the same settings and repeated the figures through global
+routing exactly (+21.45 ps, +15.06 ps, 23,823 cells, no overflow). Its
+detailed routing was not restarted before this record, and its sign-off, the flat timing runs,
 the top's scan shift, spare and figure checks, the idle power run and the
 hand-off views still wait for a routed top.
