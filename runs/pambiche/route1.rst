@@ -48,6 +48,11 @@ their edges, four chains of 798, 798, 798 and 110 flip-flops, routing on M2
 to M7), and so does the early sign-off (``make pambiche-early``: 5 checks,
 among them the constraints and the SDC).
 
+The spare-cell check (``make pambiche-spares`` on the global-route database)
+found a share of 12.07%, and every kind within 20 um of each core point but
+the scan flip-flop, which is 20.0 um from the die's corner at (0.6, 0.41 um),
+and fails there.
+
 Detailed routing took 90 minutes (5,499 s with its set-up) and ended with no
 violation.
 

@@ -68,7 +68,7 @@ planned loads.
 | Static IR drop, partitions | at most 0.6% each | accum 0.526%, lane 0.51% | accum route 4, lane route 2 sign-off (80f669a) |
 | Static IR drop, top | at most 1.4% | not yet run on a routed top; 2.84% VDD at the floorplan of an earlier outline (est.) | runs/pambiche/ir_floorplan.rst (a552282) |
 | Idle power against full load | at most 15% | 10.7% on placed and clock tree netlists of the first pass, not yet on final ones | scripts/idle_power.py development run |
-| Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um; lane 3.07%, 9.3 um (routed); top not measured on this pass | scripts/spare_map.py on the final databases |
+| Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um; lane 3.07%, 9.3 um (routed); top 12.07%, but the scan flop 20.0 um from one corner point (open; after global routing) | scripts/spare_map.py on the final databases |
 | Lane starting utilization | 54% | 53.9% | lane route 2 (80f669a) |
 | Accum starting utilization | 46% | 38.4% (open) | accum route 4 (80f669a) |
 | Top outline | 1.5:1 | 412 x 274.7 um | runs/pambiche/route1.rst |
