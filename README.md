@@ -17,17 +17,19 @@ The design is **not signed off**. This is the second full pass, after a
 second review of the plan changed the RTL (exact 25-bit sums limited at the
 drain, retimed reset assertion, a volume-start flag on `m_axis`; design
 review, section 3). Both partitions were rebuilt from synthesis to GDS and
-signed off as far as the items in `signoff/pending`; the top was placed and
-routed on their routed views, and its routed database was lost. The RTL froze at 2c529d2 (specification, section 1.3),
-and every change since names its reason.
+signed off as far as the items in `signoff/pending`. The top was placed and
+routed on their routed views, and its routed database was lost. The RTL
+froze at 2c529d2 (specification, section 1.3), and every change since names
+its reason.
 
 - All twelve bench runs pass on the RTL (10.8 s of simulation), with the
   review's cases folded into them. Coverage and mutants pass at every level
   in CI's function checks (top, lane; the accumulation partition in its
   sign-off). A full 512-tile volume at RTL takes 2,123,829 cycles.
-- Accumulation partition, route 4: sign-off passes 25 checks, among them
+- Accumulation partition, route 4: sign-off passes 26 checks, among them
   setup (+27.8 ps at SS) and hold (+10.0 ps at FF) in both modes, IR drop
-  (0.526% against 0.6%), DRC, LVS, gate simulation and mutants. Open: one
+  (0.526% against 0.6%), DRC, LVS, gate simulation, mutants and the
+  record. Open: one
   pin at 0.325 ns against the slew limit of 0.32 ns, whose ECO stops in the
   router (runs/accum/signoff2.rst).
 - Lane, route 2: sign-off passes 25 checks, among them setup (+5.8 ps) and
@@ -75,7 +77,7 @@ planned loads.
 | Channels between partitions | at most 12 um | 6.3 um between columns, 8.1 to 8.4 um between rows | runs/pambiche/cts_trial.rst |
 | Routing | no violation | accum and lane 0 router violations, DRC and LVS pass; top 0 router violations (database lost) | sign-off runs |
 | Placed cells, all levels | about 118,000 (estimate) | about 305,000 (4 x 66,667 lane, 14,148 accum, 23,823 top) | lane route 2, accum route 4, top route 1 after global routing |
-| Sign-off | SIGNOFF PASS at every level | accum FAIL (slew on 1 pin open; record); lane FAIL (rtl comparison, record; slew open); top not run | sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | accum: only the slew of 1 pin open; lane: rtl comparison and slew open; top not run | sign-off runs of accum route 4 and lane route 2 |
 
 ## Repository
 
