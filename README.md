@@ -28,8 +28,8 @@ its reason.
   sign-off). A full 512-tile volume at RTL takes 2,123,829 cycles.
 - Accumulation partition, route 4: sign-off passes 26 checks, among them
   setup (+27.8 ps at SS) and hold (+10.0 ps at FF) in both modes, IR drop
-  (0.526% against 0.6%), DRC, LVS, gate simulation, mutants and the
-  record. Open: one
+  (0.526% against 0.6%), DRC, LVS, gate simulation and mutants, and its
+  figures are recorded in `runs/signoff.csv`. Open: one
   pin at 0.325 ns against the slew limit of 0.32 ns, whose ECO stops in the
   router (runs/accum/signoff2.rst).
 - Lane, route 2: sign-off passes 25 checks, among them setup (+5.8 ps) and
