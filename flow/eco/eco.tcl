@@ -212,6 +212,38 @@ foreach net [$block getNets] {
 }
 utl::info FLW 960 "ECO: $changed nets to route again."
 
+# The router can then stop in pin access (DRT-1231) on an unchanged cell
+# beside a moved one, as it did twice on the accumulation partition. The
+# nets of every cell within ECO_NEIGHBOUR_UM of a new or resized cell lose
+# their wires too, so that the router takes their pins afresh.
+set reach [expr {round([expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 1.5}] * $scale)}]
+set neighbours [dict create]
+foreach name $moving {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+      dict set neighbours [$net getName] 1
+    }
+  }
+}
+set cleared 0
+foreach name [dict keys $neighbours] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+utl::info FLW 966 "ECO: $cleared nets beside the moved cells routed again as well."
+
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
