@@ -53,9 +53,11 @@ other_levels() {
 # Run and count
 # ----------------------------------------------------------------------------
 
-function_check pambiche 3 & top_pid=$!
-function_check lane 4 & lane_function_pid=$!
-function_check accum 3 & accum_function_pid=$!
+# The top's mutants are the longest step (1,458 s in the last run by hand), so
+# the top takes most of the jobs.
+function_check pambiche 6 & top_pid=$!
+function_check lane 3 & lane_function_pid=$!
+function_check accum 2 & accum_function_pid=$!
 lane_flow & lane_pid=$!
 other_levels & other_pid=$!
 python3 scripts/reset_retime.py > "$logs/reset_retime.log" 2>&1 & retime_pid=$!

@@ -11,7 +11,9 @@ design  = "designs/accum.json"
 run = "build/accum/results/asap7/accum/base"
 
 [files]
-synth = "$run/1_2_yosys.v"
+# An ECO variant starts from the base run's routed database, so the
+# synthesised netlist is always the base run's.
+synth = "build/accum/results/asap7/accum/base/1_2_yosys.v"
 odb   = "$run/6_final.odb"
 gds   = "$run/6_final.gds"
 

@@ -10,7 +10,9 @@ design  = "designs/lane.json"
 run = "build/lane/results/asap7/lane/base"
 
 [files]
-synth = "$run/1_2_yosys.v"
+# An ECO variant starts from the base run's routed database, so the
+# synthesised netlist is always the base run's.
+synth = "build/lane/results/asap7/lane/base/1_2_yosys.v"
 odb   = "$run/6_final.odb"
 gds   = "$run/6_final.gds"
 
