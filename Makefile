@@ -150,6 +150,12 @@ $(LEVELS:%=%-clean):
 
 include flow/pambiche/rules.mk
 
+# The top's GDS holds the partitions' GDS of their final variants. The paths
+# follow flow/final.txt, so they are given here and not in the top's flow
+# configuration, whose change would rerun the top from synthesis.
+PARTITION_GDS := $(foreach level,lane accum,$(call final_dir,$(level))/6_final.gds)
+pambiche-final pambiche-gds: export ADDITIONAL_GDS = $(PARTITION_GDS)
+
 # ----------------------------------------------------------------------------
 # Test command and model
 # ----------------------------------------------------------------------------

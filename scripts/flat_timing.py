@@ -8,7 +8,7 @@
 
 Runs scripts/flat_timing.tcl in sta for func and shift at the slow and fast
 corners, side by side, and fails unless every run ends with FLAT PASS, every
-driver is annotated and every figure line was read.
+driver of a loaded net is annotated and every figure line was read.
 """
 
 import argparse
@@ -48,11 +48,11 @@ def judge(mode, corner, code, log):
     figures = re.findall(rf"^FLAT {mode} {corner} (setup|hold) worst (\S+) ps total (\S+) ps$", text, re.M)
     if sorted(name for name, _, _ in figures) != ["hold", "setup"]:
         problems.append("setup or hold figure missing")
-    unannotated = re.findall(r"Found (\d+) unannotated drivers", text)
-    if not unannotated:
-        problems.append("annotation report missing")
-    elif any(int(count) for count in unannotated):
-        problems.append(f"{unannotated[0]} unannotated drivers")
+    unannotated = re.findall(rf"^FLAT annotation {mode} {corner} loaded (\d+) floating (\d+)$", text, re.M)
+    if len(unannotated) != 1:
+        problems.append("annotation count missing")
+    elif int(unannotated[0][0]):
+        problems.append(f"{unannotated[0][0]} unannotated drivers of loaded nets")
     for line in re.findall(r"^(?:FLAT ERROR|Error).*$", text, re.M):
         problems.append(line)
     return figures, problems

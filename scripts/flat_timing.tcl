@@ -85,9 +85,40 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Checks
 # ----------------------------------------------------------------------------
 
-# Every pin must be annotated: a partition whose SPEF found no nets would
-# otherwise be timed on zero wire.
-report_parasitic_annotation
+# Every driver of a loaded net must be annotated: a partition whose SPEF
+# found no nets would otherwise be timed on zero wire. Outputs that drive no
+# net (spare cells, the tree's dummy loads, unread macro outputs) have no
+# parasitics to annotate and are counted apart.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set loaded 0
+set floating 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    puts "FLAT ERROR annotation report names $name, which is no pin"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {$net ne ""} {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $loads]} {
+    incr loaded
+    if {$loaded <= 20} {
+      puts "FLAT unannotated $name"
+    }
+  } else {
+    incr floating
+  }
+}
+puts "FLAT annotation $mode $corner loaded $loaded floating $floating"
 
 set failed 0
 foreach check {max min} {

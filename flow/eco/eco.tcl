@@ -212,37 +212,28 @@ foreach net [$block getNets] {
 }
 utl::info FLW 960 "ECO: $changed nets to route again."
 
-# The router can then stop in pin access (DRT-1231) on an unchanged cell
-# beside a moved one, as it did twice on the accumulation partition. The
-# nets of every cell within ECO_NEIGHBOUR_UM of a new or resized cell lose
-# their wires too, so that the router takes their pins afresh.
-set reach [expr {round([expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 1.5}] * $scale)}]
-set neighbours [dict create]
-foreach name $moving {
-  set box [[$block findInst $name] getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
-      dict set neighbours [$net getName] 1
-    }
-  }
-}
+# With the other nets' wires in place, the router's pin access found no
+# access point for pins of unchanged nets far from any change, and stopped
+# when a violation made it route such a net again (DRT-1231: on the
+# accumulation partition the scan enable of a flip-flop 10 um from the only
+# new buffer; on the lane a data input). Destroying the wires of the nets
+# beside the moved cells did not help. Every signal and clock wire is
+# therefore destroyed, and the router routes the whole block again along
+# the kept guides, with its pin access on an empty block as in the flow.
 set cleared 0
-foreach name [dict keys $neighbours] {
-  set wire [[$block findNet $name] getWire]
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr cleared
   }
 }
-utl::info FLW 966 "ECO: $cleared nets beside the moved cells routed again as well."
+utl::info FLW 966 "ECO: wires of all $cleared routed nets destroyed; $guided nets keep their guides."
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
