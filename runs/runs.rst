@@ -51,6 +51,9 @@ lane     route 2      GDS                      +5.8     0         +15.0    0    
 top      cts trial 2  clock tree               n/a      n/a       -123.2   n/a            n/a    n/a
 top      cts trial 3  clock tree               +2.4     0         -32.8    n/a            n/a    n/a
 top      route 1      detailed route, lost     +21.5    0         +15.1    0              0      2,369.8
+top      route 1 rep  GDS, sign-off            +5.5     0         -29.6    0              0      2,369.8
+accum    eco 4        ECO, sign-off            +33.9    0         +6.9     0              0      n/a
+lane     eco 1        ECO, stopped in DRT      n/a      n/a       n/a      n/a            n/a    n/a
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -75,3 +78,14 @@ routing with DRT-1231 on a scan enable pin of an unchanged flip-flop
 tree views (runs/pambiche/cts_trials2.rst). Top route 1's figures are the
 flow's after global routing and the router's count; its routed database was
 removed by the stage check (runs/pambiche/route1.rst).
+
+Top route 1 repeated (rep) ran on to GDS and sign-off: its setup is the
+flow's final report, its hold is sign-off's at FF, which fails (248
+endpoints); the DRC count is the router's (runs/pambiche/route1.rst).
+Accumulation ECO 4 splits the one net over the slew limit and then routes
+the whole block again along the kept guides, since the two ECOs that
+rerouted only the changed nets (and, in a third try on the lane, the nets
+beside the moved cells) stopped with DRT-1231 on pins of unchanged nets. Its
+setup and hold are the flow's final report; sign-off's slew and slack pass
+(runs/accum/signoff2.rst). Lane ECO 1 reached detailed routing pass 2 (106
+violations) and stopped there with DRT-1231 on u_rotator.phase_low[16]/D.

@@ -8,7 +8,10 @@
 
 Runs scripts/flat_timing.tcl in sta for func and shift at the slow and fast
 corners, side by side, and fails unless every run ends with FLAT PASS, every
-driver of a loaded net is annotated and every figure line was read.
+driver of a loaded net is annotated and every figure line was read. A run
+passes when its paths between registers and macros meet setup and hold;
+paths from and to the top's ports are printed but judged by the top's
+sign-off, whose port budgets count from the top's own registers.
 """
 
 import argparse
@@ -48,6 +51,9 @@ def judge(mode, corner, code, log):
     figures = re.findall(rf"^FLAT {mode} {corner} (setup|hold) worst (\S+) ps total (\S+) ps$", text, re.M)
     if sorted(name for name, _, _ in figures) != ["hold", "setup"]:
         problems.append("setup or hold figure missing")
+    inner = re.findall(rf"^FLAT {mode} {corner} (setup|hold) registers worst (\S+) ps total (\S+) ps$", text, re.M)
+    if sorted(name for name, _, _ in inner) != ["hold", "setup"]:
+        problems.append("register-to-register figure missing")
     unannotated = re.findall(rf"^FLAT annotation {mode} {corner} loaded (\d+) floating (\d+)$", text, re.M)
     if len(unannotated) != 1:
         problems.append("annotation count missing")
@@ -73,7 +79,7 @@ def main():
         figures, problems = judge(mode, corner, code, log)
         for name, worst, total in figures:
             print(f"{mode:6s} {corner:5s} {name:5s} worst {float(worst):8.1f} ps  total {float(total):10.1f} ps")
-        for line in re.findall(r"^FLAT \S+ \S+ \S+ edge .*$", log.read_text(errors="replace"), re.M):
+        for line in re.findall(r"^FLAT \S+ \S+ \S+ (?:registers|ports|edge) .*$", log.read_text(errors="replace"), re.M):
             print("  " + line[5:])
         if problems:
             failed += 1

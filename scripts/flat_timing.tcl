@@ -120,16 +120,53 @@ foreach line [split $annotation "\n"] {
 }
 puts "FLAT annotation $mode $corner loaded $loaded floating $floating"
 
+# The verdict rests on paths between registers and macros. Paths from and to
+# the top's ports are listed apart and not judged here: the SDC's port delays
+# count from the mean register arrival, which in this flat run takes in the
+# partitions' registers as well (110 ps later at SS on top route 1), while the
+# top's own sign-off takes the top's registers, as the specification's port
+# budgets mean.
 set failed 0
 foreach check {max min} {
   set slack [worst_slack -$check]
   set total [total_negative_slack -$check]
   set name [dict get {max setup min hold} $check]
   puts [format "FLAT %s %s %s worst %.1f ps total %.1f ps" $mode $corner $name $slack $total]
-  if {$slack < 0} {
+  set inner ""
+  set port ""
+  set inner_total 0.0
+  foreach end [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set value [get_property $end slack]
+    if {[[get_property $end startpoint] is_top_level_port] || [[get_property $end endpoint] is_top_level_port]} {
+      if {$port eq "" || $value < [get_property $port slack]} {
+        set port $end
+      }
+      continue
+    }
+    if {$inner eq "" || $value < [get_property $inner slack]} {
+      set inner $end
+    }
+    if {$value < 0} {
+      set inner_total [expr {$inner_total + $value}]
+    }
+  }
+  if {$inner eq ""} {
+    puts "FLAT ERROR no register-to-register $name path found"
+    exit 1
+  }
+  # Path ends die with the next report, so their names are taken first: a
+  # later look-up crashed sta.
+  set inner_slack [get_property $inner slack]
+  set inner_end [get_full_name [get_property $inner endpoint]]
+  puts [format "FLAT %s %s %s registers worst %.1f ps total %.1f ps" $mode $corner $name $inner_slack $inner_total]
+  if {$port ne ""} {
+    puts [format "FLAT %s %s %s ports worst %.1f ps (%s to %s; not judged here)" $mode $corner $name \
+      [get_property $port slack] [get_full_name [get_property $port startpoint]] [get_full_name [get_property $port endpoint]]]
+  }
+  if {$inner_slack < 0} {
     set failed 1
     report_checks -path_delay $check -group_path_count 5 -format end
-    report_checks -path_delay $check -fields {slew cap input_pins} -digits 1
+    report_checks -path_delay $check -to [get_pins $inner_end] -fields {slew cap input_pins} -digits 1
   }
 }
 

@@ -6,9 +6,9 @@ include = "signoff/accum.limits.toml"
 design  = "designs/accum.json"
 
 [vars]
-# The final database is the routed one (flow/final.txt): the slew ECO of run 4
-# stopped in the router (DRT-1231), so no ECO database is signed off.
-run = "build/accum/results/asap7/accum/base"
+# The final database is the slew ECO of route 4 (flow/final.txt, make
+# accum-eco), which buffered the one net over the slew limit.
+run = "build/accum/results/asap7/accum/eco"
 
 [files]
 # An ECO variant starts from the base run's routed database, so the

@@ -13,39 +13,37 @@ AXI4-Stream. The block is implemented in ASAP7 at 1.0 GHz.
 
 ## Status
 
-The design is **not signed off**. This is the second full pass, after a
-second review of the plan changed the RTL (exact 25-bit sums limited at the
-drain, retimed reset assertion, a volume-start flag on `m_axis`; design
-review, section 3). Both partitions were rebuilt from synthesis to GDS and
-signed off as far as the items in `signoff/pending`. The top was placed and
-routed on their routed views, and its routed database was lost. The RTL
-froze at 2c529d2 (specification, section 1.3), and every change since names
-its reason.
+The design is **not signed off** as a whole. The accumulation partition is:
+its ECO database passes every sign-off check (SIGNOFF PASS). The lane and
+the top have open items in `signoff/pending` and below. The RTL froze at
+2c529d2 (specification, section 1.3), and every change since names its
+reason.
 
-- All twelve bench runs pass on the RTL (10.8 s of simulation), with the
-  review's cases folded into them. Coverage and mutants pass at every level
-  in CI's function checks (top, lane; the accumulation partition in its
+- All bench runs pass on the RTL. Coverage and mutants pass at every level
+  (top and lane in their function checks, the accumulation partition in its
   sign-off). A full 512-tile volume at RTL takes 2,123,829 cycles.
-- Accumulation partition, route 4: sign-off passes 26 checks, among them
-  setup (+27.8 ps at SS) and hold (+10.0 ps at FF) in both modes, IR drop
-  (0.526% against 0.6%), DRC, LVS, gate simulation and mutants, and its
-  figures are recorded in `runs/signoff.csv`. Open: one
-  pin at 0.325 ns against the slew limit of 0.32 ns, whose ECO stops in the
-  router (runs/accum/signoff2.rst).
+- Accumulation partition, ECO 4 on route 4: SIGNOFF PASS, 28 checks, among
+  them setup +27.5 ps at SS and hold +10.8 ps at FF in both modes, IR drop
+  0.527% against 0.6%, DRC, LVS, gate simulation, mutants (96.7%) and the
+  record in `runs/signoff.csv`. The ECO split the one net over the slew
+  limit and routed the whole block again along the kept guides, because
+  ECOs that rerouted only the changed nets stopped in the router
+  (DRT-1231; runs/accum/signoff2.rst).
 - Lane, route 2: sign-off passes 25 checks, among them setup (+5.8 ps) and
   hold (+6.2 ps), IR drop (0.51%), DRC, LVS, gate simulation and mutants.
-  Open: 31 pins up to 0.338 ns against the slew limit, and the comparison of
-  the final netlist with the RTL (790 registers' next states differ in the
-  tool's random runs; equivalence with the synthesised netlist and gate
-  simulation pass).
-- Top, route 1 on the partitions' routed views, with a new clock tree (the
-  stream gate beside the `clk` pin, the partitions fed one buffer below it;
-  design review, R21): setup +21.5 ps and hold +15.1 ps after global
-  routing, no overflow, detailed routing clean after 90 minutes. The routed
-  database was then removed by the flow's stage check, because its script
-  was edited during the run (runs/pambiche/route1.rst). The top's sign-off,
-  flat timing, the top's own checks on a routed top, idle power on the final
-  netlists and the hand-off views have therefore not run.
+  Open: 31 pins up to 0.338 ns against the slew limit (its ECO with the
+  whole-block reroute has not run to the end), and the comparison of the
+  final netlist with the RTL, whose likely cause is the flip-flop names of
+  register arrays that synthesis maps as memories (`signoff/pending`).
+- Top, route 1 on the partitions' routed views: routed with no violation,
+  GDS with both partitions, and signed off as far as this: 20 checks pass
+  (setup, equivalence, comparison with the RTL, bench, coverage, gate
+  simulation, mutants, routing and power among them); hold misses by 29.6 ps
+  at FF (248 endpoints), 30 pins break the slew limit, the port skew is
+  109 ps against 50 ps, LVS finds 2 shorts at lane 2, one crossing lacks an
+  enable, and the lane's master in the top's database is older than its
+  LEF (runs/pambiche/route1.rst). Route 2, with the fixes that these call
+  for (one of them in the RTL), was in detailed routing at this record.
 - The lane is 2.5 times the planned size (55,783 logic cells against an
   estimate of 22,000), so the die is 412 x 274.7 um and the design places
   about 305,000 cells against the estimate of 118,000.
