@@ -8,8 +8,9 @@ FIGURE_LEVELS := lane accum pambiche
 FIGURES       := $(ROOT)/build/level_figures
 FIGURE_VIEWS  := $(ROOT)/build/pambiche/views
 
-# Each level's routed database is read unless ODB names another. SDC, SPEF
-# and SYNTH_ODB default to the files beside it. SPEF=none estimates the
+# Each level's routed database is read unless ODB names another. SDC and
+# SPEF default to the files beside it, SYNTH_ODB to the base run's synthesis
+# database, since an ECO variant holds none. SPEF=none estimates the
 # parasitics from placement instead, for databases before routing.
 figures_odb   = $(or $(ODB),$(call final_dir,$(1))/6_final.odb)
 
@@ -38,7 +39,7 @@ $(FIGURE_LEVELS:%=%-figures): %-figures:
 	  DATABASE=$(call figures_odb,$*) \
 	  SDC=$(or $(SDC),$(basename $(call figures_odb,$*)).sdc) \
 	  SPEF=$(or $(SPEF),$(basename $(call figures_odb,$*)).spef) \
-	  SYNTH_DATABASE=$(or $(SYNTH_ODB),$(dir $(call figures_odb,$*))1_synth.odb) \
+	  SYNTH_DATABASE=$(or $(SYNTH_ODB),$(ROOT)/build/$*/results/asap7/$*/base/1_synth.odb) \
 	  openroad -exit -no_init -threads 2 $(ROOT)/scripts/level_figures.tcl \
 	  > $(FIGURES)/$(call figures_name,$*)_figures.log 2>&1; \
 	  status=$$?; cat $(FIGURES)/$(call figures_name,$*)_figures.log; exit $$status

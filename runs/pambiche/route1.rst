@@ -153,7 +153,13 @@ macros        fail     the lane master in the top's database has the obstruction
 
 The flow lost 45 ps of hold at FF between global routing and sign-off. The
 top's register latencies spread from 316 to 531 ps at SS
-(``make pambiche-figures``), which is the port skew's cause.
+(``make pambiche-figures``). Among the registers on port paths that
+sign-off lists, the clock arrives at SS (an OpenROAD session by hand on
+the final database and SPEF, not kept) at 325 to 400 ps at the voxel
+output registers (u_vox_out, on the ungated tree), 425 to 475 ps at the
+stream input registers (u_stream_in, behind the stream gate) and up to
+552 ps at the spare scan flip-flops that end chains near the scan pins: the
+gated and ungated trees stand about 100 ps apart at the ports.
 
 6. Own checks
 =============

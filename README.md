@@ -59,23 +59,24 @@ planned loads.
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Volume time, 64 x 64 x 128 voxels, 16 origins | at most 2.6 M cycles | 2,123,829 (full volume at RTL); 2.1238 M projected by the workload run | runs/full_volume.rst (ef72515); bench (61dc04e) |
-| Setup at SS with 5% OCV, accum | 0 at sign-off | +27.8 ps | runs/accum/signoff2.rst, route 4 (80f669a) |
-| Hold at FF, accum | >= 0 at sign-off | +10.0 ps | runs/accum/signoff2.rst, route 4 (80f669a) |
+| Setup at SS with 5% OCV, accum | 0 at sign-off | +27.5 ps | runs/accum/signoff2.rst, ECO 4 sign-off (dd0337b) |
+| Hold at FF, accum | >= 0 at sign-off | +10.8 ps | runs/accum/signoff2.rst, ECO 4 sign-off (dd0337b) |
 | Setup at SS, lane | 0 at sign-off | +5.8 ps | lane route 2 sign-off (80f669a) |
 | Hold at FF, lane | >= 0 at sign-off | +6.2 ps | lane route 2 sign-off (80f669a) |
-| Setup at SS, top | 0 at sign-off | not signed off; flow +21.5 ps after global routing | runs/pambiche/route1.rst (9edaf6e) |
-| SLVT share | at most 35% | accum 10.7%, lane 14.7% (routed); top not measured on this pass | scripts/level_figures.tcl on the final databases |
-| Static IR drop, partitions | at most 0.6% each | accum 0.526%, lane 0.51% | accum route 4, lane route 2 sign-off (80f669a) |
+| Setup at SS, top | 0 at sign-off | passes at sign-off of route 1 (top on the partitions' views); register-to-register +5.8 ps flat | runs/pambiche/route1.rst (2bf8d7c) |
+| Hold at FF, top | >= 0 at sign-off | -29.6 ps, 248 endpoints (open); -29.6 ps flat | runs/pambiche/route1.rst (2bf8d7c) |
+| SLVT share | at most 35% | accum 10.7%, lane 14.7%, top 10.4% (routed) | scripts/level_figures.tcl on the final databases |
+| Static IR drop, partitions | at most 0.6% each | accum 0.527%, lane 0.51% | accum ECO 4 (dd0337b), lane route 2 sign-off (80f669a) |
 | Static IR drop, top | at most 1.4% | not yet run on a routed top; 2.84% VDD at the floorplan of an earlier outline (est.) | runs/pambiche/ir_floorplan.rst (a552282) |
-| Idle power against full load | at most 15% | 10.7% on placed and clock tree netlists of the first pass, not yet on final ones | scripts/idle_power.py development run |
-| Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um; lane 3.07%, 9.3 um (routed); top 12.07%, but the scan flop 20.0 um from one corner point (open; after global routing) | scripts/spare_map.py on the final databases |
+| Idle power against full load | at most 15% | 13.9% (24.7 of 177.9 mW) on the final netlists of top route 1, lane route 2 and accum route 4 | `make idle-power` (2bf8d7c) |
+| Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um (ECO 4); lane 3.07%, 9.3 um; top 12.07%, but the scan flop 20.0 um from one corner point (open; route 1) | scripts/spare_map.py on the final databases |
 | Lane starting utilization | 54% | 53.9% | lane route 2 (80f669a) |
 | Accum starting utilization | 46% | 38.4% (open) | accum route 4 (80f669a) |
 | Top outline | 1.5:1 | 412 x 274.7 um | runs/pambiche/route1.rst |
 | Channels between partitions | at most 12 um | 6.3 um between columns, 8.1 to 8.4 um between rows | runs/pambiche/cts_trial.rst |
-| Routing | no violation | accum and lane 0 router violations, DRC and LVS pass; top 0 router violations (database lost) | sign-off runs |
-| Placed cells, all levels | about 118,000 (estimate) | about 305,000 (4 x 66,667 lane, 14,148 accum, 23,823 top) | lane route 2, accum route 4, top route 1 after global routing |
-| Sign-off | SIGNOFF PASS at every level | accum: only the slew of 1 pin open; lane: rtl comparison and slew open; top not run | sign-off runs of accum route 4 and lane route 2 |
+| Routing | no violation | accum and lane 0 router violations, DRC and LVS pass; top route 1 0 router violations, LVS 2 shorts at lane 2 (open) | sign-off runs |
+| Placed cells, all levels | about 118,000 (estimate) | about 305,000 (4 x 66,667 lane, 14,151 accum, 23,823 top) | lane route 2, accum ECO 4, top route 1 |
+| Sign-off | SIGNOFF PASS at every level | accum: SIGNOFF PASS; lane: rtl comparison and slew open; top route 1: hold, slew, port skew, LVS, one crossing, the lane master and IR open | sign-off runs of accum ECO 4 (dd0337b), lane route 2 (80f669a), top route 1 (2bf8d7c) |
 
 ## Repository
 
