@@ -110,6 +110,7 @@ FF, 202 hold endpoints, on its own parasitics.
 ============  =======  ===========================================================
 Check         Result   Figures and items
 ============  =======  ===========================================================
+verdict       FAIL     20 checks pass; 10 fail or stop (below); 8,700 s in all
 size, design  pass
 placement     pass
 parasitics    pass
@@ -120,12 +121,16 @@ grid          pass
 constrained   pass
 exceptions    pass
 sdc           pass
-power         pass     each lane counted with the 96.67 mW of its own run, the
-                       accumulation partition with 53.03 mW
+power         pass     451.1 mW; each lane counted with the 96.67 mW of its own
+                       run, the accumulation partition with 53.03 mW
 bench         pass     15 of 15
 coverage      pass
 gatesim       pass     24 of 24
 routing       pass
+drc           pass     0 violations on 236 of the die's 1,176 windows (the deck
+                       samples windows; --seed draws others)
+mutants       pass     100%
+goals         pass
 lvs           fail     2 shorts: net2661, net2669 and net2684 to the inside of
                        u_lane2, and net2666 to net2676, net2688 and net2689
                        (metal traced to the cells' pins; the kit has no LVS deck)
@@ -133,7 +138,7 @@ structure     fail     m_axis_tdata[63:54] constant, not listed (they are 0 by t
                        specification)
 electrical    fail     slew at SS: 30 pins, worst macro_clkbuf_1/A 0.485 ns (the
                        root-tapped partitions' clock buffers, fed over up to 200 um)
-slack         fail     setup passes; hold at FF -29.6 ps, 248 of 5,612 endpoints,
+slack         fail     setup +11.3 ps at SS; hold at FF -29.6 ps, 248 of 5,612 endpoints,
                        TT -21.8 ps, SS -12.0 ps, in both modes, mostly scan inputs
                        between the register and stream trees
 crossings     fail     u_core_regs.table_upper takes the held APB address without
@@ -149,6 +154,9 @@ macros        fail     the lane master in the top's database has the obstruction
                        stage check counted the LEF from the floorplan on. The top
                        could route in the 0.3 um strip that the lane now fills,
                        which is the likely cause of the LVS shorts at u_lane2
+levels        fail     the lane's last whole run failed, and the accumulation
+                       partition's passing run came after this one started
+record        error    runs/signoff.csv has no row for the top yet
 ============  =======  ===========================================================
 
 The flow lost 45 ps of hold at FF between global routing and sign-off. The

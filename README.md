@@ -37,8 +37,8 @@ reason.
   register arrays that synthesis maps as memories (`signoff/pending`).
 - Top, route 1 on the partitions' routed views: routed with no violation,
   GDS with both partitions, and signed off as far as this: 20 checks pass
-  (setup, equivalence, comparison with the RTL, bench, coverage, gate
-  simulation, mutants, routing and power among them); hold misses by 29.6 ps
+  (setup +11.3 ps, equivalence, comparison with the RTL, bench, coverage,
+  gate simulation, mutants, routing, DRC and power among them); hold misses by 29.6 ps
   at FF (248 endpoints), 30 pins break the slew limit, the port skew is
   109 ps against 50 ps, LVS finds 2 shorts at lane 2, one crossing lacks an
   enable, and the lane's master in the top's database is older than its
@@ -63,7 +63,7 @@ planned loads.
 | Hold at FF, accum | >= 0 at sign-off | +10.8 ps | runs/accum/signoff2.rst, ECO 4 sign-off (dd0337b) |
 | Setup at SS, lane | 0 at sign-off | +5.8 ps | lane route 2 sign-off (80f669a) |
 | Hold at FF, lane | >= 0 at sign-off | +6.2 ps | lane route 2 sign-off (80f669a) |
-| Setup at SS, top | 0 at sign-off | passes at sign-off of route 1 (top on the partitions' views); register-to-register +5.8 ps flat | runs/pambiche/route1.rst (2bf8d7c) |
+| Setup at SS, top | 0 at sign-off | +11.3 ps at sign-off of route 1 (top on the partitions' views); register-to-register +5.8 ps flat | runs/pambiche/route1.rst (2bf8d7c) |
 | Hold at FF, top | >= 0 at sign-off | -29.6 ps, 248 endpoints (open); -29.6 ps flat | runs/pambiche/route1.rst (2bf8d7c) |
 | SLVT share | at most 35% | accum 10.7%, lane 14.7%, top 10.4% (routed) | scripts/level_figures.tcl on the final databases |
 | Static IR drop, partitions | at most 0.6% each | accum 0.527%, lane 0.51% | accum ECO 4 (dd0337b), lane route 2 sign-off (80f669a) |
