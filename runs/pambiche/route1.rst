@@ -147,7 +147,12 @@ crossings     fail     u_core_regs.table_upper takes the held APB address withou
 clocks        fail     port skew at SS 109 ps against 50 ps (56 of 395 port
                        registers over; spare_0_0_sdfh/CLK at 519 ps, mean 410 ps)
 ir            error    the bump feed points in the configuration were those of an
-                       earlier outline and lie on no strap
+                       earlier outline and lie on no strap. With the current
+                       outline's points (``--only structure,crossings,ir``, out
+                       folder ``pambiche_fix``): VDD 3.09% (21.6 mV, inside
+                       u_lane0) and VSS 3.22% (inside u_lane2) against 1.4%;
+                       fails. The structure check then passes, and crossings
+                       fail on table_upper alone
 macros        fail     the lane master in the top's database has the obstructions
                        of an older lane LEF (to y = 123.953 um, the LEF now gives
                        124.259 um): the top's synthesis stage had read it, and the

@@ -40,7 +40,8 @@ reason.
   (setup +11.3 ps, equivalence, comparison with the RTL, bench, coverage,
   gate simulation, mutants, routing, DRC and power among them); hold misses by 29.6 ps
   at FF (248 endpoints), 30 pins break the slew limit, the port skew is
-  109 ps against 50 ps, LVS finds 2 shorts at lane 2, one crossing lacks an
+  109 ps against 50 ps, the static IR drop is 3.2% against 1.4%, LVS
+  finds 2 shorts at lane 2, one crossing lacks an
   enable, and the lane's master in the top's database is older than its
   LEF (runs/pambiche/route1.rst). Route 2, with the fixes that these call
   for (one of them in the RTL), was in detailed routing at this record.
@@ -67,7 +68,7 @@ planned loads.
 | Hold at FF, top | >= 0 at sign-off | -29.6 ps, 248 endpoints (open); -29.6 ps flat | runs/pambiche/route1.rst (2bf8d7c) |
 | SLVT share | at most 35% | accum 10.7%, lane 14.7%, top 10.4% (routed) | scripts/level_figures.tcl on the final databases |
 | Static IR drop, partitions | at most 0.6% each | accum 0.527%, lane 0.51% | accum ECO 4 (dd0337b), lane route 2 sign-off (80f669a) |
-| Static IR drop, top | at most 1.4% | not yet run on a routed top; 2.84% VDD at the floorplan of an earlier outline (est.) | runs/pambiche/ir_floorplan.rst (a552282) |
+| Static IR drop, top | at most 1.4% | VDD 3.09%, VSS 3.22% on route 1, worst inside lanes 0 and 2 (open) | runs/pambiche/route1.rst, sign-off `--only ir` (4c1028d) |
 | Idle power against full load | at most 15% | 13.9% (24.7 of 177.9 mW) on the final netlists of top route 1, lane route 2 and accum route 4 | `make idle-power` (2bf8d7c) |
 | Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um (ECO 4); lane 3.07%, 9.3 um; top 12.07%, but the scan flop 20.0 um from one corner point (open; route 1) | scripts/spare_map.py on the final databases |
 | Lane starting utilization | 54% | 53.9% | lane route 2 (80f669a) |
@@ -76,7 +77,7 @@ planned loads.
 | Channels between partitions | at most 12 um | 6.3 um between columns, 8.1 to 8.4 um between rows | runs/pambiche/cts_trial.rst |
 | Routing | no violation | accum and lane 0 router violations, DRC and LVS pass; top route 1 0 router violations, LVS 2 shorts at lane 2 (open) | sign-off runs |
 | Placed cells, all levels | about 118,000 (estimate) | about 305,000 (4 x 66,667 lane, 14,151 accum, 23,823 top) | lane route 2, accum ECO 4, top route 1 |
-| Sign-off | SIGNOFF PASS at every level | accum: SIGNOFF PASS; lane: rtl comparison and slew open; top route 1: hold, slew, port skew, LVS, one crossing, the lane master and IR open | sign-off runs of accum ECO 4 (dd0337b), lane route 2 (80f669a), top route 1 (2bf8d7c) |
+| Sign-off | SIGNOFF PASS at every level | accum: SIGNOFF PASS; lane: rtl comparison and slew open; top route 1: hold, slew, port skew, LVS, one crossing, the lane master and IR drop (3.2%) open | sign-off runs of accum ECO 4 (dd0337b), lane route 2 (80f669a), top route 1 (2bf8d7c) |
 
 ## Repository
 
