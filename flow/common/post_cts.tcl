@@ -99,24 +99,52 @@ dict for {key pin_names} $macros {
     }
   }
 
-  set name macro_clkbuf_$added
-  set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block macro_clk_$added]
-  $output setSigType CLOCK
-  foreach term [$buffer getITerms] {
-    if {[$term isInputSignal]} {
-      $term connect [$block findNet $tap]
-    } elseif {[$term isOutputSignal]} {
-      $term connect $output
+  # A partition tapped at the root is far from the tap's driver: one buffer
+  # at its pins, fed by a wire of up to 200 um from the root, took 0.49 ns
+  # of slew at SS (top route 1). Repeaters then stand along the line from
+  # the driver to the pins, at most MACRO_CLOCK_SPAN um apart, the first
+  # beside the driver.
+  set points [list [list $pin_x $pin_y]]
+  if {[[$inst getMaster] getName] in $root_masters} {
+    set driver_x $pin_x
+    set driver_y $pin_y
+    foreach term [[$block findNet $tap] getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [[$term getInst] getLocation] driver_x driver_y
+      }
     }
+    set span [expr {([info exists ::env(MACRO_CLOCK_SPAN)] ? $::env(MACRO_CLOCK_SPAN) : 100) * [$block getDbUnitsPerMicron]}]
+    set length [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+    set steps [expr {max(1, int(ceil($length / double($span))))}]
+    set points {}
+    for {set step 0} {$step <= $steps} {incr step} {
+      lappend points [list [expr {int($driver_x + ($pin_x - $driver_x) * $step / double($steps))}] \
+                           [expr {int($driver_y + ($pin_y - $driver_y) * $step / double($steps))}]]
+    }
+  }
+  set input [$block findNet $tap]
+  foreach point $points index [lsearch -all [lrepeat [llength $points] x] x] {
+    set name [expr {$index == [llength $points] - 1 ? "macro_clkbuf_$added" : "macro_clkbuf_${added}_$index"}]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block [expr {$index == [llength $points] - 1 ? "macro_clk_$added" : "macro_clk_${added}_$index"}]]
+    $output setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $input
+      } elseif {[$term isOutputSignal]} {
+        $term connect $output
+      }
+    }
+    lassign $point x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
   }
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $output
   }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
   set microns [format %.1f [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
-  utl::info FLW 933 "Macro clock: $inst_name on $name from $tap, $level levels above $leaf ($microns um away)."
+  utl::info FLW 933 "Macro clock: $inst_name on $name from $tap, $level levels above $leaf ($microns um away), [llength $points] buffer(s)."
   incr added
 }
 # global_connect skips dont_touch cells, which left the spare cells without

@@ -82,7 +82,10 @@ def files_of(level):
     # folder holds only sign-off's macro copy, which the flow never reads.
     derived = sorted((ROOT / "build" / level / "floorplan").glob("*"))
     if level == "pambiche":
-        derived += sorted((ROOT / "build" / level / "views").glob("*.lef"))
+        # The synthesis stage's database takes the partitions' masters from
+        # their LEF, and the later stages keep them: a new LEF counted from the
+        # floorplan left the top's lane master with the old obstructions.
+        synth = synth + sorted((ROOT / "build" / level / "views").glob("*.lef"))
         derived += sorted((ROOT / "build" / level / "views").glob("*.lib"))
     derived = [path for path in derived if path.is_file()]
     found = {"synth": synth, "floorplan": [p for p in scripts if p.name not in later] + derived}

@@ -82,9 +82,12 @@ proc free_point {x y blocked core} {
   return [lrange $best 1 2]
 }
 
-# The grid starts at 18 um, so that with a cluster's own width and its move
-# to a free point every core point stays within 20 um of each kind.
-set pitch 18.0
+# The grid starts at 16 um, so that with a cluster's own width and its move
+# to a free point every core point stays within 20 um of each kind. At 18 um
+# a core corner of the top was 20.0 um from the nearest spare flip-flop, the
+# last cell of its cluster (top route 1). The partitions need finer grids for
+# their share and never reached 16 um.
+set pitch 16.0
 while 1 {
   set columns [expr {int(ceil([$core dx] / ($pitch * $scale)))}]
   set rows    [expr {int(ceil([$core dy] / ($pitch * $scale)))}]

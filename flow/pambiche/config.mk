@@ -128,7 +128,10 @@ export MACRO_CLOCK_SKIP       =
 export MACRO_CLOCK_ROOT       = lane accum
 export CTS_SNAPSHOTS          = 1
 
-export HOLD_SLACK_MARGIN      = 15
+# Top route 1 lost 45 ps of hold at FF between global routing (+15 ps) and
+# sign-off (-29.6 ps, 248 endpoints, mostly scan inputs between the register
+# and stream trees), so the top repairs hold with that much more margin.
+export HOLD_SLACK_MARGIN      = 50
 export SETUP_SLACK_MARGIN     = 20
 export POST_LEGAL_SETUP_SIZING = 1
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \

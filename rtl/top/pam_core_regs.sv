@@ -105,7 +105,6 @@ module pam_core_regs (
       forwards_select       <= 1'b0;
       overflow_count_select <= 1'b0;
       table_select          <= 1'b0;
-      table_upper           <= 1'b0;
       ctrl_write            <= 1'b0;
       status_write          <= 1'b0;
       tiles_write           <= 1'b0;
@@ -120,10 +119,20 @@ module pam_core_regs (
       forwards_select       <= access_start & register_space & (address[3:0] == FORWARDS);
       overflow_count_select <= access_start & register_space & (address[3:0] == OVF_COUNT);
       table_select          <= table_read_enable;
-      table_upper           <= address[0];
       ctrl_write            <= access_start & write & register_space & (address[3:0] == CTRL);
       status_write          <= access_start & write & register_space & (address[3:0] == STATUS);
       tiles_write           <= access_start & write & register_space & (address[3:0] == TILES);
+    end
+  end
+
+  // The table word half is taken with the access, like the selects, so that
+  // the APB bridge's held address reaches the core domain only through a
+  // register enabled by the synchronised request.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_upper <= 1'b0;
+    end else if (access_start) begin
+      table_upper <= address[0];
     end
   end
 
