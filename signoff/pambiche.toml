@@ -44,6 +44,8 @@ output_ns = [0.0, 2.0]
 # Hardened partitions and macros
 # ----------------------------------------------------------------------------
 
+# Each partition's GDS is its final database's (flow/final.txt).
+
 [[macro]]
 name = "lane"
 lef  = "$views/lane.lef"
@@ -53,7 +55,7 @@ lib  = { slow = "$views/lane_slow.lib", typical = "$views/lane_typical.lib", fas
 [[macro]]
 name = "accum"
 lef  = "$views/accum.lef"
-gds  = "build/accum/results/asap7/accum/base/6_final.gds"
+gds  = "build/accum/results/asap7/accum/eco/6_final.gds"
 lib  = { slow = "$views/accum_slow.lib", typical = "$views/accum_typical.lib", fast = "$views/accum_fast.lib" }
 
 # The register files have a typical view only. Their Liberty is the flow's
