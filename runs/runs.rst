@@ -54,6 +54,7 @@ top      route 1      detailed route, lost     +21.5    0         +15.1    0    
 top      route 1 rep  GDS, sign-off            +5.5     0         -29.6    0              0      2,369.8
 accum    eco 4        ECO, sign-off            +33.9    0         +6.9     0              0      n/a
 lane     eco 1        ECO, stopped in DRT      n/a      n/a       n/a      n/a            n/a    n/a
+top      route 2      GDS, partial sign-off    -0.5     -0.5      -9.8     0              0      2,751.9
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -89,3 +90,9 @@ beside the moved cells) stopped with DRT-1231 on pins of unchanged nets. Its
 setup and hold are the flow's final report; sign-off's slew and slack pass
 (runs/accum/signoff2.rst). Lane ECO 1 reached detailed routing pass 2 (106
 violations) and stopped there with DRT-1231 on u_rotator.phase_low[16]/D.
+
+Top route 2 carries the fixes from route 1's sign-off (one RTL change among
+them) and was built from synthesis; its setup and hold are sign-off's (SS
+and FF), the DRC count the router's, and its sign-off has so far run the
+timing, clock, crossing, structure and macro checks
+(runs/pambiche/route2.rst).

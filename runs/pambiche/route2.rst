@@ -43,8 +43,54 @@ Stage             WNS       TNS       Hold    Overflow   Cells (area)
 ================  ========  ========  ======  =========  ===============
 placement         -10.9     -10.9     -22.3   n/a        21,678 (2,174.6)
 global route      -3.0      -3.8      +1.9    0          27,773 (2,751.9)
+final report      +6.3      0         -10.7   0          27,773 (2,751.9)
 ================  ========  ========  ======  =========  ===============
 
 The 16 um grid placed 468 spare clusters (368 on route 1). Hold repair
 after global routing reached +1.9 ps, not the 50 ps margin, with setup at
--3.0 ps.
+-3.0 ps. Detailed routing took 90 minutes and ended clean (5,979, 570, 429,
+3, 2, 2, 0 violations). The final report, on the flow's own parasitics,
+reads hold -10.7 ps at FF on 27 endpoints (TNS -108.8 ps), against -29.4 ps
+on 202 endpoints for route 1. The merged GDS holds both partitions (152 MB).
+
+3. Sign-off, in part
+====================
+
+``signoff run signoff/pambiche.toml --only
+slack,electrical,clocks,crossings,structure,macros -j 8 --out
+build/signoff/pambiche_r2`` (signoff 1.6d). DRC, LVS, IR drop, power and
+the function checks of the routed netlist have not run on route 2.
+
+============  =======  ===========================================================
+Check         Result   Figures and items
+============  =======  ===========================================================
+structure     pass
+crossings     pass     (only the pending row for table_upper failed: nothing
+                       fails under it any more, so it was removed)
+macros        pass     the lane master equals the lane's LEF (the row for it was
+                       removed)
+slack         fail     setup -0.5 ps at SS on 1 endpoint, hold -9.8 ps at FF on 14
+                       endpoints, all on s_axis_tvalid into the stream input
+                       registers (route 1: hold -29.6 ps on 248 endpoints)
+electrical    open     slew: 17 pins at SS up to 0.337 ns (input buffers), leaf
+                       clock buffers up to 0.345 ns at FF; the partitions' clock
+                       buffers pass
+clocks        fail     clock-pin slew 74.9 ps at TT on one spare flip-flop
+                       (limit 60 ps); port skew 68 ps at SS (route 1: 109 ps)
+============  =======  ===========================================================
+
+4. Own checks
+=============
+
+- Spare cells (``make pambiche-spares``): share 13.20%, every kind within
+  18.5 um of every core point; passes (route 1 failed at 20.0 um).
+- Figures (``make pambiche-figures``): SLVT 3.1% of 19,490 cells; register
+  clock latency 331 to 489 ps at SS (route 1: 316 to 531 ps).
+
+5. What follows
+===============
+
+The hold and setup misses are port paths from ``s_axis_tvalid``; the port
+skew and the clock slew at a spare flip-flop call for the gated and ungated
+trees to be balanced at the port registers. DRC, LVS, IR drop (3.2% on route
+1, grid unchanged) and a whole sign-off run remain.

@@ -9,7 +9,7 @@ delay. A hardened accumulation partition sums the 16 contributions of each
 voxel in ping-pong register-file banks and drains finished tiles to a 64-bit
 AXI4-Stream. The block is implemented in ASAP7 at 1.0 GHz.
 
-![Placed top level](runs/pambiche/placed.png)
+![Routed top level, route 2](runs/pambiche/routed2.png)
 
 ## Status
 
@@ -43,8 +43,16 @@ reason.
   109 ps against 50 ps, the static IR drop is 3.2% against 1.4%, LVS
   finds 2 shorts at lane 2, one crossing lacks an
   enable, and the lane's master in the top's database is older than its
-  LEF (runs/pambiche/route1.rst). Route 2, with the fixes that these call
-  for (one of them in the RTL), was in detailed routing at this record.
+  LEF (runs/pambiche/route1.rst).
+- Top, route 2, with the fixes that route 1's sign-off called for (one of
+  them in the RTL: the table word half is now taken with the access, which
+  the crossing check asked for): routed clean, GDS with both partitions.
+  Its sign-off so far ran the timing, clock, crossing, structure and macro
+  checks: crossings, structure and macros pass; hold misses by 9.8 ps at FF
+  and setup by 0.5 ps at SS, all on `s_axis_tvalid` into the stream input
+  registers; 17 pins break the slew limit (up to 0.337 ns); the port skew
+  is 68 ps against 50 ps. Its DRC, LVS, IR drop and a whole run have not run
+  (runs/pambiche/route2.rst). The spare check passes on it (13.2%, 18.5 um).
 - The lane is 2.5 times the planned size (55,783 logic cells against an
   estimate of 22,000), so the die is 412 x 274.7 um and the design places
   about 305,000 cells against the estimate of 118,000.
@@ -64,20 +72,20 @@ planned loads.
 | Hold at FF, accum | >= 0 at sign-off | +10.8 ps | runs/accum/signoff2.rst, ECO 4 sign-off (dd0337b) |
 | Setup at SS, lane | 0 at sign-off | +5.8 ps | lane route 2 sign-off (80f669a) |
 | Hold at FF, lane | >= 0 at sign-off | +6.2 ps | lane route 2 sign-off (80f669a) |
-| Setup at SS, top | 0 at sign-off | +11.3 ps at sign-off of route 1 (top on the partitions' views); register-to-register +5.8 ps flat | runs/pambiche/route1.rst (2bf8d7c) |
-| Hold at FF, top | >= 0 at sign-off | -29.6 ps, 248 endpoints (open); -29.6 ps flat | runs/pambiche/route1.rst (2bf8d7c) |
-| SLVT share | at most 35% | accum 10.7%, lane 14.7%, top 10.4% (routed) | scripts/level_figures.tcl on the final databases |
+| Setup at SS, top | 0 at sign-off | route 2: -0.5 ps on 1 endpoint from `s_axis_tvalid` (open); route 1: +11.3 ps, register-to-register +5.8 ps flat | runs/pambiche/route2.rst, route1.rst (c2c315e, 2bf8d7c) |
+| Hold at FF, top | >= 0 at sign-off | route 2: -9.8 ps, 14 endpoints, all from `s_axis_tvalid` (open); route 1: -29.6 ps, 248 endpoints | runs/pambiche/route2.rst, route1.rst (c2c315e, 2bf8d7c) |
+| SLVT share | at most 35% | accum 10.7%, lane 14.7%, top 3.1% (route 2) | scripts/level_figures.tcl on the final databases |
 | Static IR drop, partitions | at most 0.6% each | accum 0.527%, lane 0.51% | accum ECO 4 (dd0337b), lane route 2 sign-off (80f669a) |
 | Static IR drop, top | at most 1.4% | VDD 3.09%, VSS 3.22% on route 1, worst inside lanes 0 and 2 (open) | runs/pambiche/route1.rst, sign-off `--only ir` (4c1028d) |
 | Idle power against full load | at most 15% | 13.9% (24.7 of 177.9 mW) on the final netlists of top route 1, lane route 2 and accum route 4 | `make idle-power` (2bf8d7c) |
-| Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um (ECO 4); lane 3.07%, 9.3 um; top 12.07%, but the scan flop 20.0 um from one corner point (open; route 1) | scripts/spare_map.py on the final databases |
+| Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um (ECO 4); lane 3.07%, 9.3 um; top 13.20%, 18.5 um (route 2) | scripts/spare_map.py on the final databases |
 | Lane starting utilization | 54% | 53.9% | lane route 2 (80f669a) |
 | Accum starting utilization | 46% | 38.4% (open) | accum route 4 (80f669a) |
 | Top outline | 1.5:1 | 412 x 274.7 um | runs/pambiche/route1.rst |
 | Channels between partitions | at most 12 um | 6.3 um between columns, 8.1 to 8.4 um between rows | runs/pambiche/cts_trial.rst |
-| Routing | no violation | accum and lane 0 router violations, DRC and LVS pass; top route 1 0 router violations, LVS 2 shorts at lane 2 (open) | sign-off runs |
-| Placed cells, all levels | about 118,000 (estimate) | about 305,000 (4 x 66,667 lane, 14,151 accum, 23,823 top) | lane route 2, accum ECO 4, top route 1 |
-| Sign-off | SIGNOFF PASS at every level | accum: SIGNOFF PASS; lane: rtl comparison and slew open; top route 1: hold, slew, port skew, LVS, one crossing, the lane master and IR drop (3.2%) open | sign-off runs of accum ECO 4 (dd0337b), lane route 2 (80f669a), top route 1 (2bf8d7c) |
+| Routing | no violation | accum and lane 0 router violations, DRC and LVS pass; top route 1 0 router violations, DRC passes, LVS 2 shorts at lane 2; top route 2 0 router violations, DRC and LVS not run | sign-off runs |
+| Placed cells, all levels | about 118,000 (estimate) | about 309,000 (4 x 66,667 lane, 14,151 accum, 27,773 top) | lane route 2, accum ECO 4, top route 2 |
+| Sign-off | SIGNOFF PASS at every level | accum: SIGNOFF PASS; lane: rtl comparison and slew open; top route 2: hold, setup, slew, clock slew and port skew open, DRC, LVS and IR drop not yet run (3.2% on route 1) | sign-off runs of accum ECO 4 (dd0337b), lane route 2 (80f669a), top routes 1 and 2 (2bf8d7c, c2c315e) |
 
 ## Repository
 
