@@ -87,10 +87,25 @@ clocks        fail     clock-pin slew 74.9 ps at TT on one spare flip-flop
 - Figures (``make pambiche-figures``): SLVT 3.1% of 19,490 cells; register
   clock latency 331 to 489 ps at SS (route 1: 316 to 531 ps).
 
+- Flat timing (``python3 scripts/flat_timing.py``, every level's final
+  netlist and SPEF): hold passes in both modes at both corners (+10.6 ps at
+  FF in func, route 1 -29.6 ps), but register-to-register setup at SS misses
+  by 54.4 ps on the window bus into lane 1 (TNS -59.1 ps) and by 4.6 ps into
+  lane 3. On the worst path the top's hold repair put three hold cells
+  (about 220 ps) after ``u_window_fill.win_data[63]``, and the net into the
+  lane reaches 937 ps of slew at the lane's first buffer, which the lane's
+  timing view, with the pin's capacitance alone, does not show; the top's
+  own sign-off therefore sees no such miss. Port paths are listed apart
+  (setup -90.9 ps at SS from ``s_axis_tvalid``).
+
 5. What follows
 ===============
 
-The hold and setup misses are port paths from ``s_axis_tvalid``; the port
+The 50 ps hold margin bought hold at the cost of setup on the window bus,
+which only flat timing shows: the margin should apply where hold is lost
+(the scan inputs between the trees), and the window bus nets into the lanes
+need buffering near the lanes' pins. The sign-off misses are port paths from
+``s_axis_tvalid``; the port
 skew and the clock slew at a spare flip-flop call for the gated and ungated
 trees to be balanced at the port registers. DRC, LVS, IR drop (3.2% on route
 1, grid unchanged) and a whole sign-off run remain.
