@@ -51,8 +51,10 @@ reason.
   checks: crossings, structure and macros pass; hold misses by 9.8 ps at FF
   and setup by 0.5 ps at SS, all on `s_axis_tvalid` into the stream input
   registers; 17 pins break the slew limit (up to 0.337 ns); the port skew
-  is 68 ps against 50 ps. Its DRC, LVS, IR drop and a whole run have not run
-  (runs/pambiche/route2.rst). The spare check passes on it (13.2%, 18.5 um).
+  is 68 ps against 50 ps. Flat timing passes hold but misses setup by
+  54.4 ps on the window bus into lane 1, which the lane's view hides. Its
+  DRC, LVS, IR drop and a whole run have not run (runs/pambiche/route2.rst).
+  The spare check passes on it (13.2%, 18.5 um).
 - The lane is 2.5 times the planned size (55,783 logic cells against an
   estimate of 22,000), so the die is 412 x 274.7 um and the design places
   about 305,000 cells against the estimate of 118,000.
@@ -72,8 +74,8 @@ planned loads.
 | Hold at FF, accum | >= 0 at sign-off | +10.8 ps | runs/accum/signoff2.rst, ECO 4 sign-off (dd0337b) |
 | Setup at SS, lane | 0 at sign-off | +5.8 ps | lane route 2 sign-off (80f669a) |
 | Hold at FF, lane | >= 0 at sign-off | +6.2 ps | lane route 2 sign-off (80f669a) |
-| Setup at SS, top | 0 at sign-off | route 2: -0.5 ps on 1 endpoint from `s_axis_tvalid` (open); route 1: +11.3 ps, register-to-register +5.8 ps flat | runs/pambiche/route2.rst, route1.rst (c2c315e, 2bf8d7c) |
-| Hold at FF, top | >= 0 at sign-off | route 2: -9.8 ps, 14 endpoints, all from `s_axis_tvalid` (open); route 1: -29.6 ps, 248 endpoints | runs/pambiche/route2.rst, route1.rst (c2c315e, 2bf8d7c) |
+| Setup at SS, top | 0 at sign-off | route 2: -0.5 ps on 1 endpoint from `s_axis_tvalid`, and -54.4 ps flat on the window bus into lane 1 (open); route 1: +11.3 ps, +5.8 ps flat | runs/pambiche/route2.rst, route1.rst (c2c315e, 2bf8d7c) |
+| Hold at FF, top | >= 0 at sign-off | route 2: -9.8 ps, 14 endpoints, all from `s_axis_tvalid` (open), +10.6 ps flat; route 1: -29.6 ps, 248 endpoints | runs/pambiche/route2.rst, route1.rst (c2c315e, 2bf8d7c) |
 | SLVT share | at most 35% | accum 10.7%, lane 14.7%, top 3.1% (route 2) | scripts/level_figures.tcl on the final databases |
 | Static IR drop, partitions | at most 0.6% each | accum 0.527%, lane 0.51% | accum ECO 4 (dd0337b), lane route 2 sign-off (80f669a) |
 | Static IR drop, top | at most 1.4% | VDD 3.09%, VSS 3.22% on route 1, worst inside lanes 0 and 2 (open) | runs/pambiche/route1.rst, sign-off `--only ir` (4c1028d) |
