@@ -155,7 +155,7 @@ reason = "scan flip-flops are swapped in at the floorplan and the chains stitche
 
 # Bump sites on the 20 um grid from flow/pambiche/floorplan.py --sources:
 # three feed points along each bump's own M9 strap, inside its 10 um pad,
-# for the outline of 412 x 274.67 um (printed again when the outline changes).
+# for the outline of 411 x 274 um (printed again when the outline changes).
 [power]
 mode = "func"
 sources.VDD = [["M9", 14, 13], ["M9", 14, 17], ["M9", 14, 21], ["M9", 14, 53], ["M9", 14, 57], ["M9", 14, 61], ["M9", 14, 93], ["M9", 14, 97], ["M9", 14, 101], ["M9", 14, 133], ["M9", 14, 137], ["M9", 14, 141], ["M9", 14, 173], ["M9", 14, 177], ["M9", 14, 181], ["M9", 14, 213], ["M9", 14, 217], ["M9", 14, 221], ["M9", 14, 253], ["M9", 14, 257], ["M9", 14, 261], ["M9", 34, 33], ["M9", 34, 37], ["M9", 34, 41], ["M9", 34, 73], ["M9", 34, 77], ["M9", 34, 81], ["M9", 34, 113], ["M9", 34, 117], ["M9", 34, 121], ["M9", 34, 153], ["M9", 34, 157], ["M9", 34, 161], ["M9", 34, 193], ["M9", 34, 197], ["M9", 34, 201], ["M9", 34, 233], ["M9", 34, 237], ["M9", 34, 241], ["M9", 54, 13], ["M9", 54, 17], ["M9", 54, 21], ["M9", 54, 53], ["M9", 54, 57], ["M9", 54, 61], ["M9", 54, 93], ["M9", 54, 97], ["M9", 54, 101], ["M9", 54, 133], ["M9", 54, 137], ["M9", 54, 141], ["M9", 54, 173], ["M9", 54, 177], ["M9", 54, 181], ["M9", 54, 213], ["M9", 54, 217], ["M9", 54, 221], ["M9", 54, 253], ["M9", 54, 257], ["M9", 54, 261], ["M9", 74, 33], ["M9", 74, 37], ["M9", 74, 41], ["M9", 74, 73], ["M9", 74, 77], ["M9", 74, 81], ["M9", 74, 113], ["M9", 74, 117], ["M9", 74, 121], ["M9", 74, 153], ["M9", 74, 157], ["M9", 74, 161], ["M9", 74, 193], ["M9", 74, 197], ["M9", 74, 201], ["M9", 74, 233], ["M9", 74, 237], ["M9", 74, 241], ["M9", 94, 13], ["M9", 94, 17], ["M9", 94, 21], ["M9", 94, 53], ["M9", 94, 57], ["M9", 94, 61], ["M9", 94, 93], ["M9", 94, 97], ["M9", 94, 101], ["M9", 94, 133], ["M9", 94, 137], ["M9", 94, 141], ["M9", 94, 173], ["M9", 94, 177], ["M9", 94, 181], ["M9", 94, 213], ["M9", 94, 217], ["M9", 94, 221], ["M9", 94, 253], ["M9", 94, 257], ["M9", 94, 261], ["M9", 114, 33], ["M9", 114, 37], ["M9", 114, 41], ["M9", 114, 73], ["M9", 114, 77], ["M9", 114, 81], ["M9", 114, 113], ["M9", 114, 117], ["M9", 114, 121], ["M9", 114, 153], ["M9", 114, 157], ["M9", 114, 161], ["M9", 114, 193], ["M9", 114, 197], ["M9", 114, 201], ["M9", 114, 233], ["M9", 114, 237], ["M9", 114, 241], ["M9", 134, 13], ["M9", 134, 17], ["M9", 134, 21], ["M9", 134, 53], ["M9", 134, 57], ["M9", 134, 61], ["M9", 134, 93], ["M9", 134, 97], ["M9", 134, 101], ["M9", 134, 133], ["M9", 134, 137], ["M9", 134, 141], ["M9", 134, 173], ["M9", 134, 177], ["M9", 134, 181], ["M9", 134, 213], ["M9", 134, 217], ["M9", 134, 221], ["M9", 134, 253], ["M9", 134, 257], ["M9", 134, 261], ["M9", 154, 33], ["M9", 154, 37], ["M9", 154, 41], ["M9", 154, 73], ["M9", 154, 77], ["M9", 154, 81], ["M9", 154, 113], ["M9", 154, 117], ["M9", 154, 121], ["M9", 154, 153], ["M9", 154, 157], ["M9", 154, 161], ["M9", 154, 193], ["M9", 154, 197], ["M9", 154, 201], ["M9", 154, 233], ["M9", 154, 237], ["M9", 154, 241], ["M9", 174, 13], ["M9", 174, 17], ["M9", 174, 21], ["M9", 174, 53], ["M9", 174, 57], ["M9", 174, 61], ["M9", 174, 93], ["M9", 174, 97], ["M9", 174, 101], ["M9", 174, 133], ["M9", 174, 137], ["M9", 174, 141], ["M9", 174, 173], ["M9", 174, 177], ["M9", 174, 181], ["M9", 174, 213], ["M9", 174, 217], ["M9", 174, 221], ["M9", 174, 253], ["M9", 174, 257], ["M9", 174, 261], ["M9", 194, 33], ["M9", 194, 37], ["M9", 194, 41], ["M9", 194, 73], ["M9", 194, 77], ["M9", 194, 81], ["M9", 194, 113], ["M9", 194, 117], ["M9", 194, 121], ["M9", 194, 153], ["M9", 194, 157], ["M9", 194, 161], ["M9", 194, 193], ["M9", 194, 197], ["M9", 194, 201], ["M9", 194, 233], ["M9", 194, 237], ["M9", 194, 241], ["M9", 214, 13], ["M9", 214, 17], ["M9", 214, 21], ["M9", 214, 53], ["M9", 214, 57], ["M9", 214, 61], ["M9", 214, 93], ["M9", 214, 97], ["M9", 214, 101], ["M9", 214, 133], ["M9", 214, 137], ["M9", 214, 141], ["M9", 214, 173], ["M9", 214, 177], ["M9", 214, 181], ["M9", 214, 213], ["M9", 214, 217], ["M9", 214, 221], ["M9", 214, 253], ["M9", 214, 257], ["M9", 214, 261], ["M9", 234, 33], ["M9", 234, 37], ["M9", 234, 41], ["M9", 234, 73], ["M9", 234, 77], ["M9", 234, 81], ["M9", 234, 113], ["M9", 234, 117], ["M9", 234, 121], ["M9", 234, 153], ["M9", 234, 157], ["M9", 234, 161], ["M9", 234, 193], ["M9", 234, 197], ["M9", 234, 201], ["M9", 234, 233], ["M9", 234, 237], ["M9", 234, 241], ["M9", 254, 13], ["M9", 254, 17], ["M9", 254, 21], ["M9", 254, 53], ["M9", 254, 57], ["M9", 254, 61], ["M9", 254, 93], ["M9", 254, 97], ["M9", 254, 101], ["M9", 254, 133], ["M9", 254, 137], ["M9", 254, 141], ["M9", 254, 173], ["M9", 254, 177], ["M9", 254, 181], ["M9", 254, 213], ["M9", 254, 217], ["M9", 254, 221], ["M9", 254, 253], ["M9", 254, 257], ["M9", 254, 261], ["M9", 274, 33], ["M9", 274, 37], ["M9", 274, 41], ["M9", 274, 73], ["M9", 274, 77], ["M9", 274, 81], ["M9", 274, 113], ["M9", 274, 117], ["M9", 274, 121], ["M9", 274, 153], ["M9", 274, 157], ["M9", 274, 161], ["M9", 274, 193], ["M9", 274, 197], ["M9", 274, 201], ["M9", 274, 233], ["M9", 274, 237], ["M9", 274, 241], ["M9", 294, 13], ["M9", 294, 17], ["M9", 294, 21], ["M9", 294, 53], ["M9", 294, 57], ["M9", 294, 61], ["M9", 294, 93], ["M9", 294, 97], ["M9", 294, 101], ["M9", 294, 133], ["M9", 294, 137], ["M9", 294, 141], ["M9", 294, 173], ["M9", 294, 177], ["M9", 294, 181], ["M9", 294, 213], ["M9", 294, 217], ["M9", 294, 221], ["M9", 294, 253], ["M9", 294, 257], ["M9", 294, 261], ["M9", 314, 33], ["M9", 314, 37], ["M9", 314, 41], ["M9", 314, 73], ["M9", 314, 77], ["M9", 314, 81], ["M9", 314, 113], ["M9", 314, 117], ["M9", 314, 121], ["M9", 314, 153], ["M9", 314, 157], ["M9", 314, 161], ["M9", 314, 193], ["M9", 314, 197], ["M9", 314, 201], ["M9", 314, 233], ["M9", 314, 237], ["M9", 314, 241], ["M9", 334, 13], ["M9", 334, 17], ["M9", 334, 21], ["M9", 334, 53], ["M9", 334, 57], ["M9", 334, 61], ["M9", 334, 93], ["M9", 334, 97], ["M9", 334, 101], ["M9", 334, 133], ["M9", 334, 137], ["M9", 334, 141], ["M9", 334, 173], ["M9", 334, 177], ["M9", 334, 181], ["M9", 334, 213], ["M9", 334, 217], ["M9", 334, 221], ["M9", 334, 253], ["M9", 334, 257], ["M9", 334, 261], ["M9", 354, 33], ["M9", 354, 37], ["M9", 354, 41], ["M9", 354, 73], ["M9", 354, 77], ["M9", 354, 81], ["M9", 354, 113], ["M9", 354, 117], ["M9", 354, 121], ["M9", 354, 153], ["M9", 354, 157], ["M9", 354, 161], ["M9", 354, 193], ["M9", 354, 197], ["M9", 354, 201], ["M9", 354, 233], ["M9", 354, 237], ["M9", 354, 241], ["M9", 374, 13], ["M9", 374, 17], ["M9", 374, 21], ["M9", 374, 53], ["M9", 374, 57], ["M9", 374, 61], ["M9", 374, 93], ["M9", 374, 97], ["M9", 374, 101], ["M9", 374, 133], ["M9", 374, 137], ["M9", 374, 141], ["M9", 374, 173], ["M9", 374, 177], ["M9", 374, 181], ["M9", 374, 213], ["M9", 374, 217], ["M9", 374, 221], ["M9", 374, 253], ["M9", 374, 257], ["M9", 374, 261], ["M9", 394, 33], ["M9", 394, 37], ["M9", 394, 41], ["M9", 394, 73], ["M9", 394, 77], ["M9", 394, 81], ["M9", 394, 113], ["M9", 394, 117], ["M9", 394, 121], ["M9", 394, 153], ["M9", 394, 157], ["M9", 394, 161], ["M9", 394, 193], ["M9", 394, 197], ["M9", 394, 201], ["M9", 394, 233], ["M9", 394, 237], ["M9", 394, 241]]

@@ -56,8 +56,8 @@ reason.
   DRC, LVS, IR drop and a whole run have not run (runs/pambiche/route2.rst).
   The spare check passes on it (13.2%, 18.5 um).
 - The lane is 2.5 times the planned size (55,783 logic cells against an
-  estimate of 22,000), so the die is 412 x 274.7 um and the design places
-  about 305,000 cells against the estimate of 118,000.
+  estimate of 22,000), so the die is 411 x 274 um and the design places
+  about 309,000 cells against the estimate of 118,000 (top route 2).
 - The accumulation partition starts at 38.4% utilization against the
   specification's 46% (design review, R14).
 
@@ -83,7 +83,7 @@ planned loads.
 | Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um (ECO 4); lane 3.07%, 9.3 um; top 13.20%, 18.5 um (route 2) | scripts/spare_map.py on the final databases |
 | Lane starting utilization | 54% | 53.9% | lane route 2 (80f669a) |
 | Accum starting utilization | 46% | 38.4% (open) | accum route 4 (80f669a) |
-| Top outline | 1.5:1 | 412 x 274.7 um | runs/pambiche/route1.rst |
+| Top outline | 1.5:1 | 411 x 274 um (1.50:1) | top routes 1 and 2, sign-off die figures |
 | Channels between partitions | at most 12 um | 6.3 um between columns, 8.1 to 8.4 um between rows | runs/pambiche/cts_trial.rst |
 | Routing | no violation | accum and lane 0 router violations, DRC and LVS pass; top route 1 0 router violations, DRC passes, LVS 2 shorts at lane 2; top route 2 0 router violations, DRC and LVS not run | sign-off runs |
 | Placed cells, all levels | about 118,000 (estimate) | about 309,000 (4 x 66,667 lane, 14,151 accum, 27,773 top) | lane route 2, accum ECO 4, top route 2 |
