@@ -64,7 +64,63 @@ if {$spef ne ""} {
 # Views
 # ----------------------------------------------------------------------------
 
+# The top's drop analysis takes a block's supply current at the centre of each
+# of its supply pin shapes. Written as whole straps across the block, a lane's
+# 138 mA all entered along its middle row, where the top's grid read 21.6 mV
+# (3.09%; top route 1, and an OpenROAD run by hand on the top's floorplan with
+# the partitions' power from that sign-off). The straps are therefore written
+# as pieces of at most PIECE um that overlap by OVERLAP um: the same metal, with
+# a feed point every few microns along each strap, where the partition draws
+# its current. The same run read 3.8 mV (0.54%) with the pieces. A partition's
+# own drop, from its rails to these pins, is its own sign-off's.
+proc split_supply_pins {lef {piece 5.0} {overlap 1.0}} {
+  set stream [open $lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set result {}
+  set supply 0
+  set pieces 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set supply 0
+      set pin $name
+    }
+    if {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+      set supply 1
+    }
+    if {[regexp {^\s*END\s+(\S+)} $line -> name] && [info exists pin] && $name eq $pin} {
+      set supply 0
+    }
+    if {$supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
+      set upright [expr {$y2 - $y1 > $x2 - $x1}]
+      lassign [expr {$upright ? [list $y1 $y2] : [list $x1 $x2]}] low high
+      set count [expr {max(1, int(ceil(($high - $low - $overlap) / ($piece - $overlap))))}]
+      set step [expr {($high - $low - $overlap) / double($count)}]
+      for {set index 0} {$index < $count} {incr index} {
+        set start [expr {$low + $index * $step}]
+        set end [expr {$index == $count - 1 ? $high : $start + $step + $overlap}]
+        if {$upright} {
+          lappend result [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $start $x2 $end]
+        } else {
+          lappend result [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $start $y1 $end $y2]
+        }
+        incr pieces
+      }
+      continue
+    }
+    lappend result $line
+  }
+  if {!$pieces} {
+    error "split_supply_pins: no supply pin shape in $lef"
+  }
+  set stream [open $lef w]
+  puts -nonewline $stream [join $result "\n"]
+  close $stream
+  puts "Supply pins of $lef written as $pieces pieces."
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$partition.lef
+  split_supply_pins $out/$partition.lef
 }
 write_timing_model -library_name ${partition}_$corner -cell_name $partition $out/${partition}_$corner.lib

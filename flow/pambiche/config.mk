@@ -89,6 +89,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 export POST_DETAIL_PLACE_TCL  = $(FLOW)/pambiche/place_repair.tcl
 
+# Slew is repaired to 80% of the limit: route 2 met it in the flow and missed
+# it at sign-off on two input buffers (up to 0.337 ns against 0.32 ns at SS).
+export SLEW_MARGIN            = 20
+
 # Four chains of the top's own: three on clk and one on pclk, on scan_in and
 # scan_out bits 0 to 3. Two spare clusters sit beside the core register block
 # for the sticky overflow bit.
@@ -117,12 +121,18 @@ export CTS_WIRE_LAYER         = M5
 export CTS_ROOT_GATE          = ICGx4_ASAP7_75t_L
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
-# The top's registers are sparse over a 412 um die, so the tree builder
-# repeats its own long branches every 60 um, where the later long-wire repair
-# placed its buffers unevenly, and balances the gated tree's levels against
-# the ungated one.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
-                                -distance_between_buffers 60 -buf_list $(CTS_BUF_LIST)
+# The top's registers are sparse over a 411 um die. With branches repeated
+# every 60 um and the builder's default clusters, route 2's leaves were spread
+# from 331 to 488 ps at SS and the port registers missed their 50 ps skew
+# limit by 18 ps. On route 2's placement (the tree alone, placement
+# parasitics, SS), clusters of at most 25 um across and repeaters every
+# 120 um spread the registers from 322 to 430 ps instead of 389 to 569 ps,
+# the stream and voxel registers came within 30 ps of the mean instead of 62,
+# and the worst leaf buffer input slew fell from 267 to 215 ps. Diameters of
+# 15 and 30 um and spacings of 60 to 150 um each did worse.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -distance_between_buffers 120 -sink_clustering_max_diameter 25 \
+                                -buf_list $(CTS_BUF_LIST)
 export MACRO_CLOCK_LIFT       = 2
 export MACRO_CLOCK_SKIP       =
 export MACRO_CLOCK_ROOT       = lane accum
@@ -130,8 +140,11 @@ export CTS_SNAPSHOTS          = 1
 
 # Top route 1 lost 45 ps of hold at FF between global routing (+15 ps) and
 # sign-off (-29.6 ps, 248 endpoints, mostly scan inputs between the register
-# and stream trees), so the top repairs hold with that much more margin.
-export HOLD_SLACK_MARGIN      = 50
+# and stream trees, whose leaves stood up to 160 ps apart). Route 2's margin of
+# 50 ps put three hold cells (220 ps at SS) on the window bus into lane 1,
+# which flat timing then missed by 54 ps. With the trees balanced (above) the
+# margin is 30 ps.
+export HOLD_SLACK_MARGIN      = 30
 export SETUP_SLACK_MARGIN     = 20
 export POST_LEGAL_SETUP_SIZING = 1
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
