@@ -32,3 +32,14 @@ set_multicycle_path 9  -hold  -from $test_in
 # a whole pclk period, so their setup to pclk is left out of the flow. Both
 # are constant in each sign-off mode; hold repair still sees the paths.
 set_false_path -setup -from $test_in -to [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+# Slew at the partitions' pins
+# ----------------------------------------------------------------------------
+
+# The partitions' timing views give their input pins no transition limit, so
+# repair let the nets into them run long: on route 2 a BUFx6f drove the window
+# bus into lane 1 over 265 ps of wire at FF, and the lane's first buffer saw
+# 937 ps of slew at SS in flat timing. The flow holds every pin to the cells'
+# limit of 320 ps.
+set_max_transition 320 [current_design]
