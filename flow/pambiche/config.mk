@@ -108,7 +108,9 @@ export PAMBICHE_SPARE_NEAR    = u_core_regs 2
 # read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW)/pambiche/pre_cts.tcl
-export POST_CTS_TCL           = $(FLOW)/common/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW)/pambiche/post_cts.tcl
+export CLOCK_SINK_REACH       = 50
+export PAMBICHE_MAX_WIRE_LENGTH = 150
 
 # The parameter table and the partitions' clock pins hang on the register
 # tree. Balanced against the partitions' insertion delay, the top's few

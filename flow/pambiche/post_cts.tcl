@@ -1,0 +1,82 @@
+# ============================================================================
+# post_cts.tcl : far clock sinks buffered, then the shared post-tree steps
+# ============================================================================
+
+# The tree builder hangs a lone sink, such as a spare flip-flop in the channel
+# between two rows of partitions, on the nearest branch of its tree: on top
+# route 3, spare_12_11_sdfh sat 118 um from the level-4 buffer that drove it,
+# and its clock pin saw 208 ps of slew at TT against the 60 ps limit (75 ps on
+# route 2). Each register clock pin farther than CLOCK_SINK_REACH um from its
+# driver gets a buffer of the tree's kind at the pin, so that the long wire
+# ends at a buffer input (320 ps limit) instead of a clock pin. At 50 um this
+# takes five spare flip-flops (58 to 76 um away) on route 2's placement and
+# leaves the voxel output registers at 42 to 45 um, whose port skew a buffer
+# would worsen.
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CLOCK_SINK_REACH) * $scale}]
+set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+if {$master eq "NULL"} {
+  utl::error FLW 940 "Far clock sinks: no master [lindex $::env(CTS_BUF_LIST) 0]."
+}
+set far {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [[$driver getInst] getLocation] dx dy
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > $reach} {
+      lappend far [list $term $net $x $y [expr {(abs($x - $dx) + abs($y - $dy)) / double($scale)}]]
+    }
+  }
+}
+set added 0
+foreach entry $far {
+  lassign $entry term net x y distance
+  set name "clock_reach_buf_$added"
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "clock_reach_$added"]
+  $output setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output
+    }
+  }
+  $term disconnect
+  $term connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 941 "Far clock sink [[$term getInst] getName] ([format %.1f $distance] um from its driver on [$net getName]) on $name."
+  incr added
+}
+utl::info FLW 942 "Far clock sinks buffered: $added."
+if {$added} {
+  detailed_placement
+}
+
+source [file join [file dirname [file normalize [info script]]] .. common post_cts.tcl]
+
+# ----------------------------------------------------------------------------
+# Long wires
+# ----------------------------------------------------------------------------
+
+# Placement repair left a 328 um net from a repeater into
+# u_vox_out.tile_sent's data input on top route 3, which the router's
+# detours took to 0.68 ns of slew at sign-off. On that route's tree database,
+# repair with wires of at most 150 um added 82 buffers on 86 nets and left
+# setup at +23 ps (100 um: 587 buffers, -24 ps).
+repair_design -max_wire_length $::env(PAMBICHE_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
