@@ -55,6 +55,8 @@ top      route 1 rep  GDS, sign-off            +5.5     0         -29.6    0    
 accum    eco 4        ECO, sign-off            +33.9    0         +6.9     0              0      n/a
 lane     eco 1        ECO, stopped in DRT      n/a      n/a       n/a      n/a            n/a    n/a
 top      route 2      GDS, partial sign-off    -0.5     -0.5      -9.8     0              0      2,751.9
+lane     route 3      GDS, sign-off            +9.6     0         +9.9     0              0      8,783.7
+top      route 3      final, partial sign-off  +13.9    0         +0.1     0              0      2,661
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -96,3 +98,12 @@ them) and was built from synthesis; its setup and hold are sign-off's (SS
 and FF), the DRC count the router's, and its sign-off has so far run the
 timing, clock, crossing, structure and macro checks
 (runs/pambiche/route2.rst).
+
+Lane route 3 maps the register arrays word by word before synthesis and
+repairs slew with a 20% margin; its setup and hold are sign-off's, which
+passes every check but the rtl comparison (runs/lane/route3.rst). Top route
+3 is a trial of the top's clock tree, hold margin, slew and grid fixes on
+route 2's partition views, in a separate build folder; its setup and hold
+are sign-off's (hold at TT, the worst corner), its area is route 2's less
+the 91 um2 by which the flow's design area fell, and its GDS was not merged
+(runs/pambiche/route3.rst).

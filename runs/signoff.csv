@@ -17,11 +17,15 @@ accum,wire_length_um,133573
 lane,bench_idle_end_ns,16168
 lane,bench_idle_start_ns,14168
 lane,bench_volume_cycles,2.12383e+06
+lane,cell_area_um2,8783.66
+lane,core_area_um2,16165.7
+lane,die_area_um2,16720.1
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.006172
+lane,hold_slack_ns,0.009851
 lane,period_ns,1
-lane,power_mw,96.6678
-lane,setup_slack_ns,0.005803
-lane,synth_cells,59421
-lane,wire_length_um,271120
+lane,power_mw,96.1224
+lane,setup_slack_ns,0.009614
+lane,synth_cells,58527
+lane,timed_endpoints,28798
+lane,wire_length_um,267779
