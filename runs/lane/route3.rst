@@ -76,9 +76,11 @@ parity bit are equal, the low bits of ``u_interp.range_low``,
 squares and of the rotator's gain products. They are missing from the
 netlist; the likely cause is that synthesis merged each with an equal
 register or dropped it as constant, and the registers that read them then
-compare against a free input. The next step keeps every register through
-synthesis (a keep attribute on each register in the canonicalize hook);
-that needs the lane laid out again, and is open (``signoff/pending``).
+compare against a free input. Commit f1c4e91 keeps every register through
+synthesis (a keep attribute on each register in the canonicalize hook); a
+trial synthesis kept all 56 read address bits with 3.2% more area. The
+comparison stays open until a lane laid out with it passes
+(``signoff/pending``).
 
 4. Own checks
 =============

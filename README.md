@@ -36,7 +36,8 @@ reason.
   the final netlist with the RTL, down from 790 to 129 differing registers;
   136 RTL registers are missing from the netlist, likely merged by synthesis
   with equal registers or dropped as constant (runs/lane/route3.rst,
-  `signoff/pending`).
+  `signoff/pending`). The lane's synthesis now keeps every register
+  (f1c4e91); no lane run with it is recorded yet.
 - Top, route 1 on the partitions' routed views: routed with no violation,
   GDS with both partitions, and signed off as far as this: 20 checks pass
   (setup +11.3 ps, equivalence, comparison with the RTL, bench, coverage,
