@@ -68,7 +68,7 @@ reason.
   0.54% (runs/pambiche/route3.rst). The top has not yet been laid out on
   lane route 3's views.
 - The lane is 2.5 times the planned size (55,783 logic cells against an
-  estimate of 22,000), so the die is 411 x 274 um and the design places
+  estimate of 22,000), so the die is about 410 x 274 um and the design places
   about 300,000 cells against the estimate of 118,000 (lane route 3 four
   times, accumulation ECO 4, top route 2).
 - The accumulation partition starts at 38.4% utilization against the
