@@ -565,9 +565,9 @@ give each supply strap as pieces of at most 5 um that overlap by 1 um (the
 same metal), so that a partition draws its current along its straps. With
 whole straps, each lane's 138 mA entered along its middle row: on the top's
 route 2 floorplan, with the partitions' power from route 1's sign-off, an
-OpenROAD run by hand read 3.09% of drop with whole straps and 0.54% with the
-pieces. A partition's own drop, from its rails to these pins, is its own
-sign-off's (0.6% at most).
+OpenROAD run outside the flow read 3.09% of drop with whole straps and 0.54%
+with the pieces. A partition's own drop, from its rails to these pins, is
+its own sign-off's (0.6% at most).
 
 8. Size and throughput
 ======================

@@ -85,7 +85,7 @@ repair with wires of at most 150 um after the tree.
 4. Static drop
 ==============
 
-The sign-off IR check did not run (section 3). An OpenROAD run by hand on
+The sign-off IR check did not run (section 3). An OpenROAD run outside the flow on
 the trial's final database, with the same feed points, layer resistances
 and partition power as route 1's sign-off, read 0.54% on VDD (3.8 mV), where
 the same run on route 2's floorplan read 3.09%. The drop analysis takes a

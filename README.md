@@ -64,7 +64,7 @@ reason.
   +13.9 ps, hold +0.1 ps); port skew 55 ps at SS (49 and 45 ps at TT and
   FF pass); two spare flip-flops' clock pins and two long wires break the
   slew limits, which two further flow steps address; the IR check could
-  not run without lane route 2's GDS, and an OpenROAD run by hand read
+  not run without lane route 2's GDS, and an OpenROAD run outside the flow read
   0.54% (runs/pambiche/route3.rst). The top has not yet been laid out on
   lane route 3's views.
 - The lane is 2.5 times the planned size (55,783 logic cells against an
@@ -91,7 +91,7 @@ planned loads.
 | Hold at FF, top | >= 0 at sign-off | route 3 trial: +1.9 ps at FF, +0.1 ps at TT; route 2: -9.8 ps, 14 endpoints, all from `s_axis_tvalid` (open), +10.6 ps flat; route 1: -29.6 ps, 248 endpoints | runs/pambiche/route3.rst, route2.rst, route1.rst (e2d3e4f, c2c315e, 2bf8d7c) |
 | SLVT share | at most 35% | accum 10.7%, lane 16.5% (route 3), top 3.1% (route 2) | scripts/level_figures.tcl on the final databases |
 | Static IR drop, partitions | at most 0.6% each | accum 0.527%, lane 0.506% | accum ECO 4 (dd0337b), lane route 3 sign-off (e58cd54) |
-| Static IR drop, top | at most 1.4% | VDD 3.09%, VSS 3.22% on route 1, worst inside lanes 0 and 2 (open); route 3 trial: not run by sign-off, 0.54% by hand with the partitions' supply pins in pieces | runs/pambiche/route1.rst, sign-off `--only ir` (4c1028d); runs/pambiche/route3.rst |
+| Static IR drop, top | at most 1.4% | VDD 3.09%, VSS 3.22% on route 1, worst inside lanes 0 and 2 (open); route 3 trial: not run by sign-off, 0.54% in an OpenROAD run outside the flow with the partitions' supply pins in pieces | runs/pambiche/route1.rst, sign-off `--only ir` (4c1028d); runs/pambiche/route3.rst |
 | Idle power against full load | at most 15% | 13.9% (24.7 of 177.9 mW) on the final netlists of top route 1, lane route 2 and accum route 4 | `make idle-power` (2bf8d7c) |
 | Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.38%, 13.9 um (ECO 4); lane 3.01%, 9.1 um (route 3); top 13.20%, 18.5 um (route 2) | scripts/spare_map.py on the final databases |
 | Lane starting utilization | 54% | 54.0% | lane route 3 (e58cd54) |
