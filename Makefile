@@ -156,6 +156,31 @@ include flow/pambiche/rules.mk
 PARTITION_GDS := $(foreach level,lane accum,$(call final_dir,$(level))/6_final.gds)
 pambiche-final pambiche-gds: export ADDITIONAL_GDS = $(PARTITION_GDS)
 
+# The top's slew ECO on its routed database, in the flow's eco variant: the
+# drivers of the pins listed in flow/eco/pambiche_slew_pins.txt take their
+# SLVT flavour (flow/eco/vt_swap.tcl), which needs no new routing; the flow's
+# final stage then writes the variant's reports, netlist, SPEF and GDS.
+TOP_ECO := $(TOP_BUILD)/results/asap7/pambiche/eco
+top_orfs_eco = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(ROOT)/flow/pambiche/config.mk \
+                 WORK_HOME=$(TOP_BUILD) \
+                 FLOW_VARIANT=eco \
+                 PAMBICHE_ROOT=$(ROOT) \
+                 NUM_CORES=$(TOP_CORES) \
+                 DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: pambiche-eco
+pambiche-eco: export ADDITIONAL_GDS = $(PARTITION_GDS)
+pambiche-eco:
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)
+	for suffix in odb sdc; do \
+	  cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO)/6_0_routed.$$suffix; \
+	done
+	$(top_orfs_eco) ECO_SLEW_PINS=$(ROOT)/flow/eco/pambiche_slew_pins.txt \
+	  run RUN_SCRIPT=$(ROOT)/flow/eco/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(top_orfs_eco) do-finish do-gds
+
 # ----------------------------------------------------------------------------
 # Test command and model
 # ----------------------------------------------------------------------------

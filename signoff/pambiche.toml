@@ -7,11 +7,13 @@ design  = "design.json"
 patience = 3
 
 [vars]
-top    = "build/pambiche/results/asap7/pambiche/base"
+top    = "build/pambiche/results/asap7/pambiche/eco"
 views  = "build/pambiche/views"
 
+# The final database is the slew ECO's (flow/final.txt); synthesis is the
+# base variant's.
 [files]
-synth = "$top/1_2_yosys.v"
+synth = "build/pambiche/results/asap7/pambiche/base/1_2_yosys.v"
 odb   = "$top/6_final.odb"
 gds   = "$top/6_final.gds"
 
