@@ -66,7 +66,22 @@ if {$added} {
   detailed_placement
 }
 
-source [file join [file dirname [file normalize [info script]]] .. common post_cts.tcl]
+set here [file dirname [file normalize [info script]]]
+source [file join $here .. common post_cts.tcl]
+
+# ----------------------------------------------------------------------------
+# Port registers' clock arrivals
+# ----------------------------------------------------------------------------
+
+# After the macro clocks, whose buffers load the tree: on top route 4 the
+# parameter table's clock buffer, hung on a level-4 net, made the two leaves
+# below it 38 ps later. Timing is repaired again when a leaf moved.
+source [file join $here port_balance.tcl]
+if {$port_balance::moved} {
+  estimate_parasitics -placement
+  repair_timing_helper
+  detailed_placement
+}
 
 # ----------------------------------------------------------------------------
 # Long wires

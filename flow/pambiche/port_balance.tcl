@@ -1,0 +1,250 @@
+# ============================================================================
+# port_balance.tcl : port registers' clock arrivals brought near their mean
+# ============================================================================
+
+# Sign-off holds every register on a port path within 50 ps of the mean clock
+# arrival of those registers, at every corner; top route 3 missed it by 5 ps at
+# SS. The tree builder balances all sinks alike, so the port registers' leaves
+# keep whatever spread the tree has: on top route 4's tree (before repair,
+# placement parasitics, SS) they spread over 42 ps, three leaves of stream
+# input registers 19 ps before the mean, and after the macro clocks and
+# repair over 64 ps, two leaves 40 ps after it (the parameter table's clock
+# buffer loads their branch). Each leaf buffer that drives port
+# registers is moved here, one tree level at a time, towards the mean of all
+# port registers: a late leaf takes its input from the net above its driver,
+# an early one gets a buffer of the tree's kind in front of it. A move that
+# leaves the leaf farther from the mean is undone. PORT_BALANCE_WINDOW is the
+# distance from the mean, in ps at the slowest corner, that a leaf may keep.
+# On route 4's tree before the macro clocks, a window of 15 ps put a buffer
+# before the three early leaves and brought the spread to 29 ps (an OpenROAD
+# run outside the flow).
+#
+# The clock arrivals come from the sign-off's SDC helper, which the project's
+# SDC sources anyway.
+
+source /opt/signoff/sdc.tcl
+
+namespace eval port_balance {
+  variable block [ord::get_db_block]
+  variable window [expr {$::env(PORT_BALANCE_WINDOW) * 1e-12}]
+  variable master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  variable added 0
+  variable moved 0
+
+  # Registers reached from an input port, or reaching an output port, through
+  # logic only. Scan, test, reset and clock ports are left out: they are held
+  # by case analysis or are no data ports.
+  proc port_registers {} {
+    variable block
+    set found {}
+    foreach {direction inward} {INPUT 1 OUTPUT 0} {
+      set seen {}
+      set work {}
+      foreach port [$block getBTerms] {
+        if {[$port getIoType] ne $direction || [$port getNet] eq "NULL"} continue
+        if {[regexp {^(scan_|test_mode|rst_n|presetn|clk$|pclk$)} [$port getName]]} continue
+        lappend work [$port getNet]
+      }
+      while {[llength $work]} {
+        set net [lindex $work end]
+        set work [lrange $work 0 end-1]
+        if {[dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+          if {$inward ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
+          set inst [$term getInst]
+          set cell [$inst getMaster]
+          if {[$cell isBlock]} continue
+          if {[$cell isSequential]} {
+            dict set found [$inst getName] 1
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {($inward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend work [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    return [dict keys $found]
+  }
+
+  # Driver instance of a net, or NULL
+  proc driver {net} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        return [$term getInst]
+      }
+    }
+    return NULL
+  }
+
+  proc clock_input {inst} {
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+        return $term
+      }
+    }
+    return NULL
+  }
+
+  proc is_buffer {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+  }
+
+  # {clock {leaf {register ...}}} for the port registers' clock pins
+  proc leaves {registers} {
+    variable block
+    sta::worst_slack_cmd max
+    set found {}
+    foreach name $registers {
+      set inst [$block findInst $name]
+      set term [clock_input $inst]
+      if {$term eq "NULL"} continue
+      set leaf [driver [$term getNet]]
+      if {$leaf eq "NULL" || ![is_buffer $leaf]} continue
+      set pin [sta::find_pin "$name/[[$term getMTerm] getName]"]
+      foreach clock [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]] {
+        dict lappend found $clock [$leaf getName] $name
+      }
+    }
+    dict for {clock map} $found {
+      set merged {}
+      foreach {leaf name} $map {
+        dict lappend merged $leaf $name
+      }
+      dict set found $clock $merged
+    }
+    return $found
+  }
+
+  # Arrival of a register's clock pin at the slowest corner, in seconds
+  proc arrival {clock name} {
+    variable block
+    set term [clock_input [$block findInst $name]]
+    set pin [sta::find_pin "$name/[[$term getMTerm] getName]"]
+    set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock]
+    return [tcl::mathfunc::max {*}[dict values $times]]
+  }
+
+  # {leaf mean} of each leaf and the mean of all, in seconds
+  proc measure {clock map} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    set means {}
+    dict for {leaf names} $map {
+      set leaf_sum 0.0
+      foreach name $names {
+        set time [arrival $clock $name]
+        set leaf_sum [expr {$leaf_sum + $time}]
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+      dict set means $leaf [expr {$leaf_sum / [llength $names]}]
+    }
+    return [list $means [expr {$sum / $count}]]
+  }
+
+  # A late leaf takes its input from the net above its driver.
+  proc lift {leaf} {
+    variable block
+    set inst [$block findInst $leaf]
+    set input [clock_input $inst]
+    set parent [driver [$input getNet]]
+    if {$parent eq "NULL" || ![is_buffer $parent]} {
+      return {}
+    }
+    set above [clock_input $parent]
+    if {$above eq "NULL"} {
+      return {}
+    }
+    set old [$input getNet]
+    $input disconnect
+    $input connect [$above getNet]
+    return [list connect $input $old]
+  }
+
+  # An early leaf gets a buffer in front of it, at its own place.
+  proc delay {leaf} {
+    variable block
+    variable master
+    variable added
+    set inst [$block findInst $leaf]
+    set input [clock_input $inst]
+    set old [$input getNet]
+    set buffer [odb::dbInst_create $block $master "port_balance_buf_$added"]
+    set net [odb::dbNet_create $block "port_balance_$added"]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $old
+      } elseif {[$term isOutputSignal]} {
+        $term connect $net
+      }
+    }
+    $input disconnect
+    $input connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+    return [list remove $input $old $buffer $net]
+  }
+
+  proc undo {move} {
+    lassign $move kind input old buffer net
+    $input disconnect
+    $input connect $old
+    if {$kind eq "remove"} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+
+  proc run {} {
+    variable window
+    set_propagated_clock [all_clocks]
+    set registers [port_registers]
+    utl::info FLW 954 "Port balance: [llength $registers] port registers."
+    dict for {clock map} [leaves $registers] {
+      lassign [measure $clock $map] means mean
+      set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+      utl::info FLW 950 [format "Port balance %s: %d leaves, mean %.1f ps, leaves spread %.1f ps." \
+        $clock [dict size $map] [expr {$mean * 1e12}] [expr {$spread * 1e12}]]
+      for {set round 0} {$round < 4} {incr round} {
+        set moved 0
+        dict for {leaf time} $means {
+          set off [expr {$time - $mean}]
+          if {abs($off) <= $window} continue
+          set move [expr {$off > 0 ? [lift $leaf] : [delay $leaf]}]
+          if {![llength $move]} continue
+          lassign [measure $clock $map] after after_mean
+          set new_off [expr {[dict get $after $leaf] - $after_mean}]
+          if {abs($new_off) >= abs($off)} {
+            undo $move
+            utl::info FLW 951 [format "Port balance %s: %s at %+.1f ps, a move gave %+.1f ps, undone." \
+              $clock $leaf [expr {$off * 1e12}] [expr {$new_off * 1e12}]]
+            continue
+          }
+          utl::info FLW 952 [format "Port balance %s: %s from %+.1f to %+.1f ps (%s)." \
+            $clock $leaf [expr {$off * 1e12}] [expr {$new_off * 1e12}] [lindex $move 0]]
+          set means $after
+          set mean $after_mean
+          incr moved
+          incr ::port_balance::moved
+        }
+        if {!$moved} break
+      }
+      lassign [measure $clock $map] means mean
+      set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+      utl::info FLW 953 [format "Port balance %s: mean %.1f ps, leaves spread %.1f ps." \
+        $clock [expr {$mean * 1e12}] [expr {$spread * 1e12}]]
+    }
+  }
+}
+
+port_balance::run
