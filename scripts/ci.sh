@@ -53,7 +53,7 @@ other_levels() {
 # Run and count
 # ----------------------------------------------------------------------------
 
-# The top's mutants are the longest step (1,458 s in the last run by hand), so
+# The top's mutants are the longest step (1,458 s in the last run outside CI), so
 # the top takes most of the jobs.
 function_check pambiche 6 & top_pid=$!
 function_check lane 3 & lane_function_pid=$!

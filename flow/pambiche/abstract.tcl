@@ -67,7 +67,7 @@ if {$spef ne ""} {
 # The top's drop analysis takes a block's supply current at the centre of each
 # of its supply pin shapes. Written as whole straps across the block, a lane's
 # 138 mA all entered along its middle row, where the top's grid read 21.6 mV
-# (3.09%; top route 1, and an OpenROAD run by hand on the top's floorplan with
+# (3.09%; top route 1, and an OpenROAD run outside the flow on the top's floorplan with
 # the partitions' power from that sign-off). The straps are therefore written
 # as pieces of at most PIECE um that overlap by OVERLAP um: the same metal, with
 # a feed point every few microns along each strap, where the partition draws

@@ -167,7 +167,7 @@ record        error    runs/signoff.csv has no row for the top yet
 The flow lost 45 ps of hold at FF between global routing and sign-off. The
 top's register latencies spread from 316 to 531 ps at SS
 (``make pambiche-figures``). Among the registers on port paths that
-sign-off lists, the clock arrives at SS (an OpenROAD run by hand on
+sign-off lists, the clock arrives at SS (an OpenROAD run outside the flow on
 the final database and SPEF, not kept) at 325 to 400 ps at the voxel
 output registers (u_vox_out, on the ungated tree), 425 to 475 ps at the
 stream input registers (u_stream_in, behind the stream gate) and up to
