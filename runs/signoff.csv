@@ -17,15 +17,15 @@ accum,wire_length_um,133573
 lane,bench_idle_end_ns,16168
 lane,bench_idle_start_ns,14168
 lane,bench_volume_cycles,2.12383e+06
-lane,cell_area_um2,8783.66
-lane,core_area_um2,16165.7
-lane,die_area_um2,16720.1
+lane,cell_area_um2,8902.33
+lane,core_area_um2,16740.2
+lane,die_area_um2,17304.2
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.009851
+lane,hold_slack_ns,0.010501
 lane,period_ns,1
-lane,power_mw,96.1224
-lane,setup_slack_ns,0.009614
-lane,synth_cells,58527
-lane,timed_endpoints,28798
-lane,wire_length_um,267779
+lane,power_mw,96.6652
+lane,setup_slack_ns,0.016217
+lane,synth_cells,60641
+lane,timed_endpoints,29062
+lane,wire_length_um,276838

@@ -37,6 +37,9 @@ for level in lane accum; do
   fi
 done
 step top make pambiche-gds
+if [ "$(awk '$1 == "pambiche" {print $2}' flow/final.txt)" = eco ]; then
+  step eco_pambiche make pambiche-eco
+fi
 step views make lane-macro-views accum-macro-views
 
 # ----------------------------------------------------------------------------

@@ -237,7 +237,11 @@ utl::info FLW 966 "ECO: wires of all $cleared routed nets destroyed; $guided net
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
+# The routed database is kept before the check, so that a failed check can
+# be read: lane ECO 2 routed clean in 90 minutes and then stopped here
+# without naming the unrouted nets.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+if {![design_is_routed -verbose]} {
   utl::error FLW 961 "ECO: the design has unrouted nets."
 }
 
