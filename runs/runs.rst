@@ -57,6 +57,10 @@ lane     eco 1        ECO, stopped in DRT      n/a      n/a       n/a      n/a  
 top      route 2      GDS, partial sign-off    -0.5     -0.5      -9.8     0              0      2,751.9
 lane     route 3      GDS, sign-off            +9.6     0         +9.9     0              0      8,783.7
 top      route 3      final, partial sign-off  +13.9    0         +0.1     0              0      2,661
+lane     route 4      GDS, sign-off            +16.2    0         +10.5    0              0      8,902.3
+lane     eco 2        ECO, lost at its check   n/a      n/a       n/a      n/a            0      n/a
+top      route 4      GDS, sign-off, stopped   +16.9    0         n/a      0              0      2,448.8
+top      eco 1        ECO, sign-off            +9.9     0         +10.7    0              0      2,448.8
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -107,3 +111,14 @@ route 2's partition views, in a separate build folder; its setup and hold
 are sign-off's (hold at TT, the worst corner), its area is route 2's less
 the 91 um2 by which the flow's design area fell, and its GDS was not merged
 (runs/pambiche/route3.rst).
+
+Lane route 4 keeps every register through synthesis; its setup and hold
+are sign-off's, which passes every check but slew on one net, and the rtl
+comparison now passes (runs/lane/route4.rst). Lane ECO 2 split that net
+and routed the lane again along the kept guides with no violation, then
+stopped at its own routed check without naming the nets, and its database
+was not written. Top route 4 is the top on
+lane route 3's views with the post-tree steps of commit 2aae28e; its
+sign-off missed only one pin's slew, which top ECO 1 mended by giving the
+driver its SLVT flavour without new routing; setup and hold are sign-off's
+(runs/pambiche/route4.rst).
