@@ -127,7 +127,7 @@ def check_utilization(level, placed, synth):
 # Keep-outs around macros
 # ----------------------------------------------------------------------------
 
-def check_keepouts(level, block, config):
+def check_keepouts(level, block, config, legal=True):
     halo_x = float(setting(config, "MACRO_ROWS_HALO_X") or 0)
     halo_y = float(setting(config, "MACRO_ROWS_HALO_Y") or 0)
     if halo_x <= 0 or halo_y <= 0:
@@ -137,7 +137,9 @@ def check_keepouts(level, block, config):
     grow_x, grow_y = round(halo_x * scale), round(halo_y * scale)
     macros = [inst for inst in block.getInsts() if is_macro(inst)]
     rows = list(block.getRows())
-    cells = [inst for inst in block.getInsts() if is_cell(inst) and inst.isPlaced()]
+    # Global placement is not legalised and overlaps the keep-outs, so there
+    # only the rows are judged.
+    cells = [inst for inst in block.getInsts() if is_cell(inst) and inst.isPlaced()] if legal else []
     bad = 0
     for macro in macros:
         box = macro.getBBox()
@@ -155,7 +157,8 @@ def check_keepouts(level, block, config):
                 bad += 1
                 break
     if not bad:
-        passed(f"keep-out: {halo_x:g} x {halo_y:g} um clear around {len(macros)} macros")
+        what = "" if legal else " of rows (cells not judged before legalisation)"
+        passed(f"keep-out: {halo_x:g} x {halo_y:g} um clear{what} around {len(macros)} macros")
 
 
 # ----------------------------------------------------------------------------
@@ -392,6 +395,7 @@ def main():
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--synth", required=True, help="synthesised database (1_synth.odb)")
     parser.add_argument("--config", required=True, help="the level's flow settings")
+    parser.add_argument("--global-placement", action="store_true", help="the database is not legalised")
     args = parser.parse_args(arguments)
 
     if not Path(args.config).is_file():
@@ -403,7 +407,7 @@ def main():
 
     print(f"Targets of {args.level} in {args.odb}")
     check_utilization(args.level, placed, synth)
-    check_keepouts(args.level, placed, args.config)
+    check_keepouts(args.level, placed, args.config, legal=not args.global_placement)
     check_pins(args.level, placed)
     check_orientation(args.level, placed)
     check_chains(args.level, placed)

@@ -10,7 +10,6 @@ logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
 
-lane_placed=build/lane/results/asap7/lane/base/3_place.odb
 accum_synth=build/accum/results/asap7/accum/base/1_2_yosys.v
 top_synth=build/pambiche/results/asap7/pambiche/base/1_2_yosys.v
 
@@ -24,16 +23,18 @@ function_check() {
 }
 
 # ----------------------------------------------------------------------------
-# Lane through placement, its early sign-off and target check
+# Lane through global placement, its early sign-off and target check
 # ----------------------------------------------------------------------------
 
+lane_placed=build/lane/results/asap7/lane/base/3_3_place_gp.odb
+
 lane_flow() {
-  make lane-place lane-macro-views > "$logs/lane_flow.log" 2>&1 || return 1
+  make lane-gplace lane-macro-views > "$logs/lane_flow.log" 2>&1 || return 1
   signoff run signoff/lane.toml --early "$lane_placed" \
     --out build/signoff/ci_lane_early > "$logs/early_lane.log" 2>&1 || return 1
   openroad -python -exit scripts/check_targets.py --level lane --odb "$lane_placed" \
     --synth build/lane/results/asap7/lane/base/1_synth.odb --config flow/lane/config.mk \
-    > "$logs/targets_lane.log" 2>&1
+    --global-placement > "$logs/targets_lane.log" 2>&1
 }
 
 # ----------------------------------------------------------------------------
@@ -54,11 +55,13 @@ other_levels() {
 # ----------------------------------------------------------------------------
 
 # A rehearsal on a clean clone with an empty HOME took 1,384 s in all, beside
-# a detailed route of the top on 8 threads: the function checks ended after
-# 10 minutes (the top's, with its mutants, after about 610 s), and the lane's flow
-# through placement, the longest step, after 21 minutes. The top's function
-# check takes most of the jobs, since its mutants were the longest step on
-# an earlier machine (1,458 s).
+# a detailed route of the top on 8 threads, when the lane's flow still ran
+# through detailed placement (21 minutes, the longest step); the function
+# checks ended after 10 minutes (the top's, with its mutants, after about
+# 610 s). The lane's flow now stops at global placement, which saves its
+# resizing and legalisation (about 4 minutes on an idle machine). The top's
+# function check takes most of the jobs, since its mutants were the longest
+# step on an earlier machine (1,458 s).
 function_check pambiche 6 & top_pid=$!
 function_check lane 3 & lane_function_pid=$!
 function_check accum 2 & accum_function_pid=$!

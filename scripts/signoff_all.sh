@@ -10,70 +10,85 @@ logs=build/signoff_all
 rm -rf "$logs"
 mkdir -p "$logs"
 
+# Steps of one group run side by side. Each step's log is kept, and the run
+# stops after the first group in which a step failed.
+pids=()
 passed=0
-failed=0
-step() {
+start() {
   local name=$1
   shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    echo "PASS  $name ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
-  else
-    echo "FAIL  $name ($((SECONDS - start)) s, see $logs/$name.log)"
-    failed=$((failed + 1))
+  (
+    begin=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+      echo "PASS  $name ($((SECONDS - begin)) s)" | tee -a "$logs/steps.txt"
+    else
+      echo "FAIL  $name ($((SECONDS - begin)) s, see $logs/$name.log)" | tee -a "$logs/steps.txt"
+      exit 1
+    fi
+  ) &
+  pids+=("$!:$name")
+}
+
+join() {
+  local failed=""
+  for entry in "${pids[@]}"; do
+    if wait "${entry%%:*}"; then
+      passed=$((passed + 1))
+    else
+      failed="$failed ${entry#*:}"
+    fi
+  done
+  pids=()
+  if [ -n "$failed" ]; then
+    for name in $failed; do
+      echo "---- $logs/$name.log"
+      tail -n 30 "$logs/$name.log"
+    done
+    echo "$passed passed, stopped at:$failed"
+    exit 1
   fi
 }
 
-# ----------------------------------------------------------------------------
-# Layout of every level
-# ----------------------------------------------------------------------------
-
-# The partitions build side by side; the top waits for their views.
-step partitions make -j 2 lane-gds accum-gds
-# A partition's final variant is eco (the timing and slew ECO) or vt (a Vt
-# swap on the ECO's database, flow/final.txt).
-for level in lane accum; do
-  variant=$(awk -v level=$level '$1 == level {print $2}' flow/final.txt)
-  if [ "$variant" = eco ] || [ "$variant" = vt ]; then
-    step "eco_$level" make "$level-eco"
-  fi
-  if [ "$variant" = vt ]; then
-    step "vt_$level" make "$level-vt"
-  fi
-done
-step top make pambiche-gds
-if [ "$(awk '$1 == "pambiche" {print $2}' flow/final.txt)" = eco ]; then
-  step eco_pambiche make pambiche-eco
-fi
-step views make lane-macro-views accum-macro-views
+# Flow targets that end in a level's final variant (flow/final.txt)
+final_targets() {
+  case $(awk -v level="$1" '$1 == level {print $2}' flow/final.txt) in
+    base) echo "$1-gds" ;;
+    eco)  echo "$1-gds $1-eco" ;;
+    vt)   echo "$1-gds $1-eco $1-vt" ;;
+    *)    echo "no-final-variant-for-$1" ;;
+  esac
+}
 
 # ----------------------------------------------------------------------------
-# Sign-off command
+# Partitions and RTL checks
 # ----------------------------------------------------------------------------
 
-for level in lane accum pambiche; do
-  step "signoff_$level" signoff run "signoff/$level.toml" -j 8 --out "build/signoff/$level" ${SIGNOFF_ARGS:-}
-done
+# 8 threads for the lane, 6 for the accumulation partition, one for the rest
+start layout_lane make $(final_targets lane) lane-macro-views
+start layout_accum make $(final_targets accum) accum-macro-views
+start rtl_checks make xcheck reset-retime full-volume
+join
 
 # ----------------------------------------------------------------------------
-# Own checks
+# Top layout beside the partitions' sign-off and checks
 # ----------------------------------------------------------------------------
 
-for level in lane accum pambiche; do
-  step "scan_shift_$level" make "$level-scan-shift"
-  step "spares_$level" make "$level-spares"
-  step "figures_$level" make "$level-figures"
-done
-step targets_lane make lane-targets
-step targets_accum make accum-targets
-step targets_pambiche make pambiche-targets
-step flat_timing python3 scripts/flat_timing.py
-step idle_power make idle-power
-step xcheck make xcheck
-step reset_retime make reset-retime
-step full_volume make full-volume
+start layout_pambiche make $(final_targets pambiche)
+start signoff_lane signoff run signoff/lane.toml -j 3 --out build/signoff/lane ${SIGNOFF_ARGS:-}
+start signoff_accum signoff run signoff/accum.toml -j 2 --out build/signoff/accum ${SIGNOFF_ARGS:-}
+start checks_partitions make lane-scan-shift accum-scan-shift lane-spares accum-spares \
+  lane-figures accum-figures lane-targets accum-targets
+join
+
+# ----------------------------------------------------------------------------
+# Top sign-off beside the top's and the hierarchy's checks
+# ----------------------------------------------------------------------------
+
+start signoff_pambiche signoff run signoff/pambiche.toml -j 8 --out build/signoff/pambiche ${SIGNOFF_ARGS:-}
+start checks_pambiche make pambiche-scan-shift pambiche-spares pambiche-figures pambiche-targets
+start flat_timing python3 scripts/flat_timing.py
+start idle_power make idle-power
+join
 
 grep -h "^SIGNOFF" "$logs"/signoff_*.log
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed"

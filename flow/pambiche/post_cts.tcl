@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl : far clock sinks buffered, then the shared post-tree steps
+# post_cts.tcl : top clock tree fixes, port budgets and repair
 # ============================================================================
 
 # The tree builder hangs a lone sink, such as a spare flip-flop in the channel
@@ -94,6 +94,7 @@ source [file join $here .. common post_cts.tcl]
 # below it 38 ps later. Timing is repaired again when a leaf moved.
 source [file join $here port_balance.tcl]
 if {$port_balance::moved} {
+  source $::env(PAMBICHE_SDC)
   estimate_parasitics -placement
   repair_timing_helper
   detailed_placement
@@ -108,6 +109,35 @@ if {$port_balance::moved} {
 # detours took to 0.68 ns of slew at sign-off. On that route's tree database,
 # repair with wires of at most 150 um added 82 buffers on 86 nets and left
 # setup at +23 ps (100 um: 587 buffers, -24 ps).
+#
+# Clock nets are held out of it. On top route 6 it put a BUFx16f on
+# clknet_4_5_0_clk_regs, ahead of the leaf of the register that the port
+# budgets counted from, whose clock then came 30 ps after the final mean.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+utl::info FLW 943 "Long wires: [llength $held] clock nets held."
 repair_design -max_wire_length $::env(PAMBICHE_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets on the final tree
+# ----------------------------------------------------------------------------
+
+# The constraints are read again once the tree is final, so that each port
+# delay counts from a register at the final tree's mean arrival, as at
+# sign-off. Route 6 chose them before the port balance and the long-wire
+# repair, and its sign-off then read hold 30 ps worse than the flow did.
+source $::env(PAMBICHE_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup
+repair_timing_helper
 detailed_placement
 check_placement -verbose
