@@ -110,9 +110,9 @@ if {$port_balance::moved} {
 # repair with wires of at most 150 um added 82 buffers on 86 nets and left
 # setup at +23 ps (100 um: 587 buffers, -24 ps).
 #
-# Clock nets are held out of it. On top route 6 it put a BUFx16f on
-# clknet_4_5_0_clk_regs, ahead of the leaf of the register that the port
-# budgets counted from, whose clock then came 30 ps after the final mean.
+# Clock nets are held out of it, so that the tree stays as the port balance
+# left it. The BUFx16f buffers on clock nets (wire4166 to wire4173 on routes
+# 6 and 7) come from the tree builder's own repair of long clock nets.
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {

@@ -106,11 +106,16 @@ again on the final layout, and ``at_mean_arrival`` then takes as reference
 a register at the final tree's mean arrival (``u_tile_seq.params[52]``,
 315.7 ps at SS). The flow chose its reference registers when it first read
 the constraints after the tree (``u_tile_seq.u_volume_count.low_full``),
-before the port balance moved leaves and before the long-wire repair put
-buffers on clock nets (``wire4167`` to ``wire4172``, BUFx16f, the one on
-``clknet_4_5_0_clk_regs`` ahead of that register's leaf); in the final
-layout that register's clock came 30 ps after the mean, so the flow saw
-the scan inputs' hold at -6.7 ps where sign-off saw -36.7 ps.
+before the port balance moved leaves; in the final layout that
+register's clock came 30 ps after the mean, so the flow saw the scan
+inputs' hold at -6.7 ps where sign-off saw -36.7 ps. The BUFx16f buffers
+on clock nets (``wire4167`` to ``wire4172``, one on
+``clknet_4_5_0_clk_regs`` ahead of that register's leaf) were first put
+down here to the long-wire repair; the top trial of route 7 showed that
+the tree builder's own repair of long clock nets
+(``clock_tree_synthesis -repair_clock_nets``) places them, before the
+constraints are first read, and that the long-wire repair leaves clock
+nets alone.
 
 The mutants check passes its bars with four control mutants surviving,
 for which no better test has been written yet: ``u_window_fill.emit_pad``
