@@ -7,6 +7,7 @@ XOR_LEVELS  := lane pambiche
 XOR_DIR     := $(ROOT)/build/xor
 XOR_MAP     := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 XOR_THREADS := 2
+XOR_MODE    ?= deep
 
 # Stepping B's GDS, or the file that XOR_B names
 xor_a = $(call final_dir,$(1))/6_final.gds
@@ -17,7 +18,7 @@ xor_b = $(or $(XOR_B),$(ROOT)/build/$(1)/results/asap7/$(1)/stepb/6_final.gds)
 $(XOR_LEVELS:%=xor-%): xor-%:
 	mkdir -p $(XOR_DIR)
 	$(PYTHON_EXE) scripts/gds_xor.py --a $(call xor_a,$*) --b $(call xor_b,$*) --map $(XOR_MAP) \
-	  --threads $(XOR_THREADS) --report $(XOR_DIR)/$*.txt
+	  --mode $(XOR_MODE) --threads $(XOR_THREADS) --report $(XOR_DIR)/$*.txt
 
 # Bad input: one inverter of the top cell moved by four sites. The XOR must
 # fail on it with exit 1, which names a difference; exit 2 means it could not run.
