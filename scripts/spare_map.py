@@ -63,6 +63,42 @@ def is_free(inst):
     return True
 
 
+def peer_name(iterm):
+    return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+def connections(inst):
+    """Driver of each input pin and loads of each output pin, by instance and pin."""
+    result = {}
+    for iterm in inst.getITerms():
+        term = iterm.getMTerm()
+        if term.getSigType() not in ("SIGNAL", "CLOCK"):
+            continue
+        net = iterm.getNet()
+        peers = set()
+        if net is not None:
+            wanted = "OUTPUT" if term.getIoType() == "INPUT" else "INPUT"
+            for other in net.getITerms():
+                if other.getInst().getId() != inst.getId() and other.getMTerm().getIoType() in (wanted, "INOUT"):
+                    peers.add(peer_name(other))
+            for port in net.getBTerms():
+                if port.getIoType() in ("INPUT" if wanted == "OUTPUT" else "OUTPUT", "INOUT"):
+                    peers.add(f"port/{port.getName()}")
+        result[term.getName()] = peers
+    return result
+
+
+def changed_pins(kind, before, after):
+    """Pins whose driver or loads differ. A tie cell counts only where it gained a load,
+    because it also loses one whenever a change takes a spare that it held."""
+    pins = []
+    for pin in sorted(set(before) | set(after)):
+        old, new = before.get(pin, set()), after.get(pin, set())
+        if (new - old) if kind == "tie" else (old != new):
+            pins.append(pin)
+    return pins
+
+
 def read_cells(block, scale):
     areas = {"logic": 0.0, "tap": 0.0, "fill": 0.0}
     macros = []
@@ -97,6 +133,8 @@ def read_cells(block, scale):
             "area": area,
             "free": kind == "tie" or is_free(inst),
             "stitched": kind != "sdfh" or all(inst.findITerm(pin).getNet() is not None for pin in CONTROL_PINS),
+            "instance": inst,
+            "taken": "",
         })
     return areas, macros, spares
 
@@ -260,6 +298,16 @@ def draw_map(path, title, die, rows, reach, macros, spares):
         top, bottom, left, right = to_pixels(*spare["box"], grow=1)
         image[top:bottom, left:right] = colours[spare["kind"]] if spare["free"] else (0, 0, 0)
 
+    # Spares taken by the change, ringed
+    for spare in spares:
+        if spare["taken"]:
+            top, bottom, left, right = to_pixels(*spare["box"], grow=14)
+            for ring in range(4):
+                image[top + ring, left:right] = 0
+                image[bottom - 1 - ring, left:right] = 0
+                image[top:bottom, left + ring] = 0
+                image[top:bottom, right - 1 - ring] = 0
+
     # Die outline and legend
     image[0:2, :] = 0
     image[height - 2:height, :] = 0
@@ -268,10 +316,16 @@ def draw_map(path, title, die, rows, reach, macros, spares):
     draw_text(image, 10, height + 12, title)
     entries = [(label, colour) for _, _, colour, label in KINDS + [TIE]]
     entries += [("USED", (0, 0, 0)), ("MACRO", (90, 90, 90)), ("MISS", (220, 0, 0))]
+    if any(spare["taken"] for spare in spares):
+        entries.append(("TAKEN", None))
     for index, (label, colour) in enumerate(entries):
         left = 10 + (index % 5) * 200
         top = height + 50 + (index // 5) * 40
-        image[top:top + 20, left:left + 20] = colour
+        if colour is None:
+            image[top:top + 20, left:left + 20] = 0
+            image[top + 3:top + 17, left + 3:left + 17] = 255
+        else:
+            image[top:top + 20, left:left + 20] = colour
         draw_text(image, left + 30, top + 3, label)
     write_png(path, image)
 
@@ -283,6 +337,7 @@ def draw_map(path, title, die, rows, reach, macros, spares):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
+    parser.add_argument("--base", help="stepping A database, to mark the spares that stepping B took")
     parser.add_argument("--name", required=True, help="stem of the map and table")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -345,17 +400,50 @@ def main():
         if missed:
             failed.append(f"{missed} core points are over {MAX_REACH:g} um from a free {label.lower()}")
 
+    # Spares taken between the steppings
+    if args.base:
+        if not Path(args.base).is_file():
+            sys.exit(f"spare_map.py: no database {args.base}")
+        base_database = odb.dbDatabase.create()
+        odb.read_db(base_database, args.base)
+        base_block = base_database.getChip().getBlock()
+        if base_block.getName() != block.getName():
+            sys.exit(f"spare_map.py: {args.base} holds {base_block.getName()}, not {block.getName()}")
+        present = {spare["name"] for spare in spares}
+        missing = sorted(inst.getName() for inst in base_block.getInsts()
+                         if inst.getName().startswith("spare_") and inst.getName() not in present)
+        for spare in spares:
+            before = base_block.findInst(spare["name"])
+            if before is None:
+                sys.exit(f"spare_map.py: {spare['name']} is not in {args.base}")
+            pins = changed_pins(spare["kind"], connections(before), connections(spare["instance"]))
+            spare["taken"] = " ".join(pins)
+        taken = [spare for spare in spares if spare["taken"]]
+        print(f"Stepping A    {args.base}")
+        print(f"Taken         {len(taken)} spares whose connections differ from stepping A")
+        for spare in sorted(taken, key=lambda spare: spare["name"]):
+            print(f"  {spare['name']:<28} {spare['master']:<22} pins {spare['taken']}  "
+                  f"at ({spare['x']:.3f}, {spare['y']:.3f})")
+        if missing:
+            failed.append(f"{len(missing)} spares of stepping A are gone, first {missing[0]}")
+
     # Table and map
     table = out / f"{args.name}_spares.csv"
     with table.open("w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["name", "master", "kind", "x_um", "y_um", "free"])
+        header = ["name", "master", "kind", "x_um", "y_um", "free"]
+        writer.writerow(header + (["taken", "changed_pins"] if args.base else []))
         for spare in sorted(spares, key=lambda spare: spare["name"]):
-            writer.writerow([spare["name"], spare["master"], spare["kind"], f"{spare['x']:.3f}", f"{spare['y']:.3f}",
-                             int(spare["free"])])
+            row = [spare["name"], spare["master"], spare["kind"], f"{spare['x']:.3f}", f"{spare['y']:.3f}",
+                   int(spare["free"])]
+            if args.base:
+                row += [int(bool(spare["taken"])), spare["taken"]]
+            writer.writerow(row)
     die = block.getDieArea()
     picture = out / f"{args.name}_spares.png"
     title = f"{args.name} spares {100 * share:.2f} pct  worst reach {reach.max():.1f} um"
+    if args.base:
+        title += f"  {sum(bool(spare['taken']) for spare in spares)} taken"
     draw_map(picture, title, (die.xMin() / scale, die.yMin() / scale, die.dx() / scale, die.dy() / scale),
              rows, reach, macros, spares)
     print(f"Written       {table}, {picture}")
