@@ -244,3 +244,4 @@ include scripts/figures.mk
 include scripts/scan.mk
 include scripts/power.mk
 include scripts/xor.mk
+include flow/handoff.mk

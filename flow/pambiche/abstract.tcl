@@ -7,6 +7,7 @@
 set partition $::env(PARTITION)
 set corner    $::env(VIEW_CORNER)
 set out       $::env(VIEWS)
+set scratch   [expr {[info exists ::env(VIEW_SCRATCH)] ? $::env(VIEW_SCRATCH) : $out}]
 
 # ----------------------------------------------------------------------------
 # Libraries of the corner
@@ -42,18 +43,25 @@ set stream [open $::env(PARTITION_SDC)]
 set text [read $stream]
 close $stream
 regsub -all -line {^\s*set_driving_cell\M.*$} $text "" text
-set copy $out/${partition}_${corner}.sdc
+set copy $scratch/${partition}_${corner}.sdc
 set stream [open $copy w]
 puts $stream $text
 close $stream
 # A partition read after its clock tree stage has its clock propagated, and
 # the view's clock tree path then carries its insertion delay. A routed one
-# comes with its extracted parasitics.
+# comes with its extracted parasitics, or is extracted here for a hand-off.
 set spef [expr {[info exists ::env(PARTITION_SPEF)] ? $::env(PARTITION_SPEF) : ""}]
 set ::clock_tree_built [expr {$::env(PARTITION_STAGE) ni {3_place}}]
 source $copy
 
-if {$spef ne ""} {
+if {[info exists ::env(VIEW_SPEF)]} {
+  # The kit has one set of extraction rules, which serves every corner.
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(VIEW_SPEF)
+  file delete [[ord::get_db_block] getName].totCap
+  read_spef $::env(VIEW_SPEF)
+} elseif {$spef ne ""} {
   read_spef $spef
 } else {
   source $platform/setRC.tcl

@@ -34,7 +34,7 @@ top_orfs = python3 $(ROOT)/flow/common/stages.py pambiche && \
              DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: pambiche-views pambiche-synth pambiche-floorplan pambiche-ir pambiche-place \
-        pambiche-cts pambiche-grt pambiche-route pambiche-final pambiche-gds pambiche-handoff \
+        pambiche-cts pambiche-grt pambiche-route pambiche-final pambiche-gds \
         pambiche-report pambiche-targets pambiche-early pambiche-clean
 
 # ----------------------------------------------------------------------------
@@ -135,35 +135,6 @@ pambiche-targets:
 
 pambiche-early:
 	signoff run signoff/pambiche.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/pambiche_early
-
-# ----------------------------------------------------------------------------
-# Hand-off views of the top
-# ----------------------------------------------------------------------------
-
-# GDS, netlist, SPEF and the constraints of both modes are the final ones;
-# LEF and Liberty are cut from the final database, one corner a run.
-HANDOFF := $(ROOT)/build/handoff
-
-define top_view
-$(HANDOFF)/pambiche_$(1).lib: $(TOP_RESULTS)/6_final.odb flow/pambiche/abstract.tcl
-	mkdir -p $(HANDOFF)
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(HANDOFF) PARTITION=pambiche VIEW_CORNER=$(1) \
-	  VIEW_LIBS="$(TOP_VIEWS)/$(TABLE).lib $(TOP_VIEWS)/lane_$(1).lib $(TOP_VIEWS)/accum_$(1).lib" \
-	  PARTITION_STAGE=6_final PARTITION_ODB=$(TOP_RESULTS)/6_final.odb \
-	  PARTITION_SPEF=$(TOP_RESULTS)/6_final.spef PARTITION_SDC=$(ROOT)/constraints/pambiche_func.sdc \
-	  openroad -exit -no_init -threads 1 flow/pambiche/abstract.tcl > $(HANDOFF)/pambiche_$(1).log 2>&1 \
-	  || { tail -20 $(HANDOFF)/pambiche_$(1).log; exit 1; }
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(corner))))
-
-$(HANDOFF)/pambiche.lef: $(HANDOFF)/pambiche_slow.lib
-
-pambiche-handoff: $(VIEW_CORNERS:%=$(HANDOFF)/pambiche_%.lib) $(HANDOFF)/pambiche.lef
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pambiche.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/pambiche.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pambiche.spef
-	cp constraints/pambiche_func.sdc constraints/pambiche_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
 
 pambiche-clean:
 	rm -rf $(TOP_BUILD)
