@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import resource
 import sys
@@ -18,9 +19,9 @@ UPPER = re.compile(r"^(M[2-9]|V[1-9])$")
 
 
 def shown(path):
-    """A path under the working folder, relative to it."""
-    full = Path(path).resolve()
-    return str(full.relative_to(Path.cwd())) if full.is_relative_to(Path.cwd()) else str(path)
+    """A path under the working folder, relative to it, without following links."""
+    full = os.path.abspath(path)
+    return os.path.relpath(full) if full.startswith(os.getcwd() + os.sep) else path
 
 
 def fail(message):
