@@ -9,12 +9,40 @@ Pambiche-SC integration notes
 1. Block
 ========
 
-Pambiche-SC is delivered as one hard block, ``pambiche``, with four copies of
-the hardened ``lane`` partition and one ``accum`` partition inside it. Its
-ports, registers and error behaviour are given in the Pambiche-SC ports and
-registers document. This document covers what the chip needs around it.
+Pambiche-SC is delivered as one hard block, ``pambiche``, of 414 x 276 um,
+with four copies of the hardened ``lane`` partition and one ``accum``
+partition inside it. Its ports, registers and error behaviour are given in
+the Pambiche-SC ports and registers document. This document covers what the
+chip needs around it.
 
-2. Clocks and resets
+The block is delivered in two steppings. Stepping A is the base design.
+Stepping B is a metal-only respin of it with two changes (section 8), and
+has the same outline, pins and port timing.
+
+2. Pins
+=======
+
+Every signal pin sits on the die's edge. The sides follow the data flow:
+samples enter on the west edge, voxels leave on the east edge, and APB, the
+clock and the core reset come from the north. The pins of stepping A's
+hand-off LEF are listed below, with the extent of their centres along the
+edge counted from the die's south-west corner (hand-off run of stepping A,
+``runs/pambiche/handoff.rst``).
+
+==============================  =====  =====  =====  ====================
+Ports                           Count  Side   Layer  Extent (um)
+==============================  =====  =====  =====  ====================
+s_axis_*                        160    west   M4     y 134.700 to 196.620
+m_axis_*                        67     east   M4     y 96.204 to 179.820
+p*, irq                         84     north  M5     x 1.068 to 14.412
+clk, rst_n                      2      north  M5     x 211.980, 202.092
+scan_en, test_mode, scan_*      66     south  M5     x 6.060 to 306.924
+==============================  =====  =====  =====  ====================
+
+The block routes signals on M2 to M7 and supplies on M8 and M9. Its LEF
+obstructs M1 to M9 over the whole die, so the chip routes nothing over it.
+
+3. Clocks and resets
 ====================
 
 The block has two clocks, which must be treated as asynchronous to each
@@ -27,37 +55,77 @@ clk        1.0 GHz      core clock; 100 MHz in scan shift
 pclk       100 MHz      APB clock, also in scan shift
 =========  ===========  ==================================================
 
+The block's own tree starts at the ``clk`` pin. On stepping A the clock
+latency from the pin to the top's registers is 276.9 to 379.3 ps at SS and
+176.4 to 264.8 ps at FF (``make pambiche-figures`` on top route 6 with its
+hold ECO, ``runs/pambiche/route6.rst``). The chip's clock tree must be
+balanced against these figures, since every port budget in section 4 counts
+from the block's registers.
+
 ``rst_n`` and ``presetn`` are asserted asynchronously and released inside the
 block through three-stage synchronisers. ``rst_n`` must stay low for at least
 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with both
-clocks running. Either reset may be applied alone. The outcome of each is
-listed in the ports and registers document, section 3.5.
+clocks running. Either reset may be applied alone, and the outcome of each
+is listed in the ports and registers document, section 3.5. A reset takes
+effect at the third rising edge of its clock after the reset input falls.
+``test_mode`` bypasses both synchronisers and must be 0 in functional
+operation.
 
-3. Port timing
+4. Port timing
 ==============
 
 The port budgets below are the specification's. They are counted from the
 mean clock arrival at the block's port registers, and every port is held to
 a BUFx4 driver and a 4 fF load.
 
-=================  ======  =================================================
-Ports              Clock   Budget outside the block
-=================  ======  =================================================
-s_axis_*           clk     500 ps in and out
-m_axis_*           clk     400 ps in and out
-p*, irq            pclk    4.0 ns in and out
-scan_in, scan_out  clk     set by the scan configuration of the chip
-=================  ======  =================================================
+=================  ======  =========  =======================================
+Ports              Clock   Mode       Budget outside the block, in and out
+=================  ======  =========  =======================================
+s_axis_*           clk     both       500 ps
+m_axis_*           clk     both       400 ps
+p*, irq            pclk    both       4.0 ns
+scan_in, scan_out  clk     func       200 ps
+scan_in, scan_out  clk     shift      2.0 ns
+=================  ======  =========  =======================================
 
-4. Power
+Within these budgets, stepping A's top meets setup with +6.6 ps at SS (from
+``s_axis_tvalid``) and hold with +7.9 ps at FF, in both modes and at every
+corner (sign-off of top route 6 with its hold ECO, ``runs/pambiche/route6.rst``).
+
+5. Power
 ========
 
-The block is fed through bumps on M9, VDD and VSS alternating on a 20 um grid.
-M8 and M9 carry power only, and the block's signals stay on M2 to M7. The
-static drop budget of 2% per rail is shared as 1.4% for the top level and
-0.6% for each partition. Each register-file macro is taken at 2.5 mW.
+The block is fed through bumps on M9, VDD and VSS alternating on a 20 um grid
+with 10 um pads. M8 and M9 carry power only, as 2 um straps. Each bump feeds
+its rail at three points along its own M9 strap inside its pad
+(``runs/pambiche/ir_floorplan.rst``). For the 414 x 276 um outline the
+top's floorplan script gives 130 VDD and 130 VSS bump sites, which the
+top's sign-off configuration holds (``signoff/pambiche.toml``, counted in
+``runs/pambiche/handoff.rst``). The chip's bumps must land on these sites.
 
-5. Test
+The static drop limit of 2% per rail is shared between the levels, since
+their drops add. Each register-file macro is counted at 2.5 mW. The share
+and the measured drop of stepping A are listed below.
+
+==========  =====  =======================  ==================================
+Level       Share  Measured                 Run
+==========  =====  =======================  ==================================
+pambiche    1.4%   VDD 0.65%, VSS 0.83%     top route 6 hold ECO sign-off
+                                            (``runs/pambiche/route6.rst``)
+lane        0.6%   VDD 0.419%, VSS 0.378%   lane ECO 3 with Vt swap sign-off
+                                            (``runs/lane/route4.rst``)
+accum       0.6%   VDD 0.526%               accumulation route 4 sign-off
+                                            (``runs/accum/signoff2.rst``);
+                                            ECO 4's drop is not recorded
+==========  =====  =======================  ==================================
+
+Sign-off puts the block at 451.5 mW at the typical corner (top route 6 with
+its hold ECO, ``runs/signoff.csv``). Idle power, armed with no volume in
+flight, is 13.6% of full load (24.35 of 178.43 mW, ``make idle-power`` on the
+same netlists), against the specification's 15%. Figures that rest on the
+macros' typical-only model are estimates.
+
+6. Test
 =======
 
 The block has 32 scan chains on ``scan_in`` and ``scan_out``, stitched at
@@ -77,9 +145,10 @@ Chains         Level                   Clock
 gated registers shift too. ``test_mode`` bypasses the reset synchronisers.
 Both must be 0 in functional operation. The ASAP7 scan flop has only an
 inverting output, so a chain with an odd number of flops returns its data
-inverted.
+inverted. Spare flops are on the chains in both steppings, so the chains'
+lengths do not change between them.
 
-6. Programming
+7. Programming
 ==============
 
 A volume is set up and run as follows.
@@ -96,29 +165,102 @@ A volume is set up and run as follows.
 The table can be changed only while ``STATUS.ARMED`` reads 0, which needs
 ``CTRL.ARM`` cleared and the volume in flight finished.
 
-7. Views
-========
+8. Steppings
+============
 
-``make pambiche-handoff`` collects the block's views in ``build/handoff``
-from the routed top. Each partition is built from its own database first,
-and the top reads the partitions' views.
+Stepping B differs from stepping A by the two changes below. Both are made
+from spare cells on stepping A's routed databases, with at most 30 gates
+each, and move or remove no base cell.
 
-=====================  ======================================================
-View                   Source
-=====================  ======================================================
-pambiche.gds           final GDS of the top, partitions merged
-pambiche.v             final netlist, partitions as instances
-pambiche.spef          the top's extracted parasitics
-pambiche_func.sdc      functional mode constraints
-pambiche_shift.sdc     scan shift mode constraints
-pambiche.lef           abstract with pins and obstructions
-pambiche_slow.lib      timing view at SS, written in a run of its own
-pambiche_typical.lib   timing view at TT, written in a run of its own
-pambiche_fast.lib      timing view at FF, written in a run of its own
-=====================  ======================================================
+===================  ========  ===================================================
+Change               Level     Stepping B
+===================  ========  ===================================================
+Lane wait gating     lane      The clock gate of the stepper, mapper,
+                               interpolator and rotator also closes while the
+                               lane waits for its next window (``win_wait``
+                               high), and opens again in time for the cycle in
+                               which the next window can start.
+Sticky overflow      pambiche  ``STATUS.OVF`` (bit 5, W1C) is set by the
+                               accumulation partition's overflow pulse and
+                               cleared by writing 1, in the core domain, and
+                               reset by ``rst_n``. A set and a clear in the
+                               same cycle leave it set.
+===================  ========  ===================================================
+
+In stepping A, ``STATUS`` bit 5 is reserved and reads 0. No other register,
+port or timing arc changes, so software cannot tell the steppings apart by
+``ID``. A driver that wants the overflow bit must know the stepping from the
+chip. The lane wait gating changes nothing at the ports and only lowers
+power while lanes wait, which steady streaming never makes them do.
+
+The accumulation partition is the same in both steppings. The lane is one
+hardened master, so its change applies to all four copies, and its pins,
+clock tree and every base cell stay in place. Every layer through M1 and V0
+of each level must be equal to stepping A's, which the GDS XOR of each
+changed level checks (``make xor-lane``, ``make xor-pambiche``). The
+spare-cell map of stepping B marks the spares that each change took
+(``make lane-spares-b``, ``make pambiche-spares-b``).
+
+9. Hand-off views
+=================
+
+``make handoff`` writes the views of both steppings into ``build/handoff/A``
+and ``build/handoff/B``, and ``make handoff-A`` or ``make handoff-B`` writes
+one of them. Stepping A's views come from each level's final database
+(``flow/final.txt``), stepping B's from the ``stepb`` databases of the lane
+and the top. Stepping B's accumulation files are copies of stepping A's. The
+target stops, before it writes anything, if any of these databases is
+missing. Each level has the following files.
+
+=======================  ======================================================
+File                     Contents
+=======================  ======================================================
+LEVEL.gds                final GDS; the top's holds its partitions' GDS
+LEVEL.v                  final netlist; the top's has the partitions as
+                         instances
+LEVEL.lef                abstract with pins and obstructions
+LEVEL_slow.lib           timing view at SS
+LEVEL_typical.lib        timing view at TT
+LEVEL_fast.lib           timing view at FF
+LEVEL_slow.spef          extracted parasitics for SS
+LEVEL_typical.spef       extracted parasitics for TT
+LEVEL_fast.spef          extracted parasitics for FF
+LEVEL_func.sdc           functional mode constraints
+LEVEL_shift.sdc          scan shift mode constraints
+manifest.csv             every file with its size in bytes, SHA-256, source
+                         database or file, and stepping
+=======================  ======================================================
+
+Each corner is extracted and written in an OpenROAD run of its own, because
+with several corners loaded the fast view takes the slow corner's
+clock-to-output and hides hold misses. The kit has one set of extraction
+rules, so the three SPEF files of a level hold the same parasitics, and on
+stepping A they equal the flow's own (``runs/pambiche/handoff.rst``). The
+top's timing views are written with the same stepping's partition views.
+The timing views are written from constraints without ``set_driving_cell``,
+because the driver of the clock port would otherwise be counted into every
+arc.
 
 The constraints source the sign-off command's port-budget helper
 (``/opt/signoff/sdc.tcl``), which measures the mean clock arrival of the
-block's port registers. The timing views are written from constraints
-without ``set_driving_cell``, because the driver of the clock port would
-otherwise be counted into every arc.
+block's port registers. A chip flow without it must replace
+``at_mean_arrival`` with the clock and reference pin that it returns.
+
+10. Open items
+==============
+
+- Stepping B's databases are not built yet, so its XOR, spare-cell map,
+  hand-off, sign-off and idle power have not run, and the gate count of each
+  change is still to be recorded. The hand-off rules were run once on links
+  to stepping A's databases (``runs/pambiche/handoff.rst``, section 4). The
+  XOR fails on a copy with one cell moved (``runs/pambiche/xor.rst``), and
+  the spare map reports a spare reconnected in a copy, alone
+  (``runs/pambiche/spares_b.rst``).
+- The top is not signed off: DRC finds 115 M6.AUX.3 markers at the upper
+  lanes' top edge (``runs/pambiche/route6.rst``, section 5), and the grid
+  fix for them has not been laid out.
+- The top's LEF gives VDD and VSS only as the strap ends at the die's edge
+  and obstructs M1 to M9 over the whole die, so the bump sites of section 5
+  are not in it.
+- The register-file macros have a typical-only timing model, so every
+  figure that rests on it, at SS and FF included, is an estimate.

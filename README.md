@@ -125,8 +125,9 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make pambiche-eco` | the top's hold ECO on its routed database, in the eco variant: the constraints read again on the routed parasitics, hold repaired to `TOP_ECO_HOLD_MARGIN` ps (8), the changed nets routed again (`flow/eco/eco.tcl`) |
 | `make pambiche-pdn-trim` | the top's routing ECO, in the same eco variant in place of the hold ECO: supply stripe ends that the router's last violations touch are pulled back `ECO_TRIM_BACK` um (1.2) and the signal nets in those violations routed again (`flow/eco/pdn_trim.tcl`); no build step calls it |
 | `make lane-signoff`, `make accum-signoff` | a routed partition's whole sign-off |
-| `make pambiche-handoff` | the top's GDS, netlist, SPEF, SDC, LEF and Liberty in `build/handoff` |
-| `make LEVEL-scan-shift`, `LEVEL-spares`, `LEVEL-figures`, `idle-power` | own checks: scan shift through every chain, spare share and reach with the spare-cell map, utilization, skew and SLVT share, idle power |
+| `make handoff` | both steppings' hand-off views of every level in `build/handoff/A` and `build/handoff/B` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes) with a manifest; fails if a database is missing (`handoff-A` for one stepping) |
+| `make xor-lane`, `make xor-pambiche` | the GDS XOR of a level's stepping B against stepping A; `xor-LEVEL-bad` must fail on a copy with one inverter moved |
+| `make LEVEL-scan-shift`, `LEVEL-spares`, `LEVEL-figures`, `idle-power` | own checks: scan shift through every chain, spare share and reach with the spare-cell map (`LEVEL-spares-b` marks the spares that stepping B took), utilization, skew and SLVT share, idle power |
 | `python3 scripts/flat_timing.py` | flat timing of the whole hierarchy in sta, both modes, SS and FF |
 | `make xcheck`, `make reset-retime`, `make full-volume` | the four-state reset check, the check that asynchronous reset assertion reaches no data input, and the full-volume run at RTL |
 
