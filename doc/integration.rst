@@ -26,8 +26,8 @@ Every signal pin sits on the die's edge. The sides follow the data flow:
 samples enter on the west edge, voxels leave on the east edge, and APB, the
 clock and the core reset come from the north. The pins of stepping A's
 hand-off LEF are listed below, with the extent of their centres along the
-edge counted from the die's south-west corner (hand-off run of stepping A,
-``runs/pambiche/handoff.rst``).
+edge counted from the die's south-west corner (*Hand-off views of stepping
+A*, section 3).
 
 ==============================  =====  =====  =====  ====================
 Ports                           Count  Side   Layer  Extent (um)
@@ -58,9 +58,10 @@ pclk       100 MHz      APB clock, also in scan shift
 The block's own tree starts at the ``clk`` pin. On stepping A the clock
 latency from the pin to the top's registers is 276.9 to 379.3 ps at SS and
 176.4 to 264.8 ps at FF (``make pambiche-figures`` on top route 6 with its
-hold ECO, ``runs/pambiche/route6.rst``). The chip's clock tree must be
-balanced against these figures, since every port budget in section 4 counts
-from the block's registers.
+hold ECO, recorded in *Top level, route 6 on the partitions' final views,
+sign-off and ECO*, section 7). The chip's clock tree must be balanced
+against these figures, since every port budget in section 4 counts from the
+block's registers.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released inside the
 block through three-stage synchronisers. ``rst_n`` must stay low for at least
@@ -90,37 +91,41 @@ scan_in, scan_out  clk     shift      2.0 ns
 
 Within these budgets, stepping A's top meets setup with +6.6 ps at SS (from
 ``s_axis_tvalid``) and hold with +7.9 ps at FF, in both modes and at every
-corner (sign-off of top route 6 with its hold ECO, ``runs/pambiche/route6.rst``).
+corner (sign-off of top route 6 with its hold ECO, in the same record,
+section 6).
 
 5. Power
 ========
 
-The block is fed through bumps on M9, VDD and VSS alternating on a 20 um grid
-with 10 um pads. M8 and M9 carry power only, as 2 um straps. Each bump feeds
-its rail at three points along its own M9 strap inside its pad
-(``runs/pambiche/ir_floorplan.rst``). For the 414 x 276 um outline the
-top's floorplan script gives 130 VDD and 130 VSS bump sites, which the
-top's sign-off configuration holds (``signoff/pambiche.toml``, counted in
-``runs/pambiche/handoff.rst``). The chip's bumps must land on these sites.
+The block is fed through bumps on M9, VDD and VSS alternating on a 20 um
+grid with 10 um pads. M8 and M9 carry power only, as 2 um straps. Each bump
+feeds its rail at three points along its own M9 strap inside its pad
+(*Top-level IR drop at the floorplan*, section 1). For the 414 x 276 um
+outline the top's floorplan script gives 130 VDD and 130 VSS bump sites,
+which the top's sign-off configuration holds (``signoff/pambiche.toml``,
+counted in *Hand-off views of stepping A*, section 3). The chip's bumps must
+land on these sites.
 
 The static drop limit of 2% per rail is shared between the levels, since
 their drops add. Each register-file macro is counted at 2.5 mW. The share
 and the measured drop of stepping A are listed below.
 
-==========  =====  =======================  ==================================
-Level       Share  Measured                 Run
-==========  =====  =======================  ==================================
-pambiche    1.4%   VDD 0.65%, VSS 0.83%     top route 6 hold ECO sign-off
-                                            (``runs/pambiche/route6.rst``)
-lane        0.6%   VDD 0.419%, VSS 0.378%   lane ECO 3 with Vt swap sign-off
-                                            (``runs/lane/route4.rst``)
-accum       0.6%   VDD 0.526%               accumulation route 4 sign-off
-                                            (``runs/accum/signoff2.rst``);
-                                            ECO 4's drop is not recorded
-==========  =====  =======================  ==================================
+==========  =====  =======================  ===============================
+Level       Share  Measured                 Sign-off run
+==========  =====  =======================  ===============================
+pambiche    1.4%   VDD 0.65%, VSS 0.83%     top route 6 with its hold ECO
+lane        0.6%   VDD 0.419%, VSS 0.378%   lane ECO 3 with its Vt swap
+accum       0.6%   VDD 0.526%               accumulation route 4
+==========  =====  =======================  ===============================
+
+The runs are recorded in *Top level, route 6 on the partitions' final views,
+sign-off and ECO* (section 6), in *Lane, route 4 with every register kept,
+its slew ECO and sign-off* (section 5) and in *Accumulation partition, route
+4 sign-off and ECOs* (section 2). The drop of the accumulation partition's
+final database (ECO 4) is not in its record.
 
 Sign-off puts the block at 451.5 mW at the typical corner (top route 6 with
-its hold ECO, ``runs/signoff.csv``). Idle power, armed with no volume in
+its hold ECO, from its sign-off run). Idle power, armed with no volume in
 flight, is 13.6% of full load (24.35 of 178.43 mW, ``make idle-power`` on the
 same netlists), against the specification's 15%. Figures that rest on the
 macros' typical-only model are estimates.
@@ -235,11 +240,11 @@ Each corner is extracted and written in an OpenROAD run of its own, because
 with several corners loaded the fast view takes the slow corner's
 clock-to-output and hides hold misses. The kit has one set of extraction
 rules, so the three SPEF files of a level hold the same parasitics, and on
-stepping A they equal the flow's own (``runs/pambiche/handoff.rst``). The
-top's timing views are written with the same stepping's partition views.
-The timing views are written from constraints without ``set_driving_cell``,
-because the driver of the clock port would otherwise be counted into every
-arc.
+stepping A they equal the flow's own (*Hand-off views of stepping A*,
+section 2). The top's timing views are written with the same stepping's
+partition views. The timing views are written from constraints without
+``set_driving_cell``, because the driver of the clock port would otherwise
+be counted into every arc.
 
 The constraints source the sign-off command's port-budget helper
 (``/opt/signoff/sdc.tcl``), which measures the mean clock arrival of the
@@ -250,15 +255,17 @@ block's port registers. A chip flow without it must replace
 ==============
 
 - Stepping B's databases are not built yet, so its XOR, spare-cell map,
-  hand-off, sign-off and idle power have not run, and the gate count of each
-  change is still to be recorded. The hand-off rules were run once on links
-  to stepping A's databases (``runs/pambiche/handoff.rst``, section 4). The
-  XOR fails on a copy with one cell moved (``runs/pambiche/xor.rst``), and
-  the spare map reports a spare reconnected in a copy, alone
-  (``runs/pambiche/spares_b.rst``).
-- The top is not signed off: DRC finds 115 M6.AUX.3 markers at the upper
-  lanes' top edge (``runs/pambiche/route6.rst``, section 5), and the grid
-  fix for them has not been laid out.
+  hand-off, sign-off and idle power have not run, and the gate count of
+  each change is still to be recorded. The hand-off rules were run once on
+  links to stepping A's databases (*Hand-off views of stepping A*, section
+  4). The XOR fails on a copy with one cell moved (*GDS XOR check, stepping
+  A against itself and a bad copy*, section 3), and the spare map reports a
+  spare reconnected in a copy, alone (*Spare map of both steppings, test on
+  stepping A*, section 2).
+- The top is not signed off. DRC finds 115 M6.AUX.3 markers at the upper
+  lanes' top edge (*Top level, route 6 on the partitions' final views,
+  sign-off and ECO*, section 5), and the grid fix for them has not been
+  laid out.
 - The top's LEF gives VDD and VSS only as the strap ends at the die's edge
   and obstructs M1 to M9 over the whole die, so the bump sites of section 5
   are not in it.
