@@ -39,20 +39,23 @@ HOLD_BUFFER_AREA = 50.0
 # Accumulation band and bank channels
 # ----------------------------------------------------------------------------
 
-# The tree, hold cells and scan grew the first accum run from 1,551 um2
-# synthesised to 2,045 um2 placed after the tree. Bank logic fills its channel
-# to CHANNEL_LOGIC_FILL. The crossbar, drain and pin registers fill the band
-# between the macro rows less, because the four contribution buses also run
-# along it.
-LOGIC_GROWTH       = 1.3
-CHANNEL_LOGIC_FILL = 0.65
-BAND_LOGIC_FILL    = 0.55
+# Share of the placed logic that stands in the bank channels. Gates lose their
+# module in flat synthesis, so it is measured on a placement: 1,003 of
+# 1,825 um2 in the second floorplan, the rest in the band between the rows.
+BANK_LOGIC_SHARE = 0.55
 
 # The io placer keeps two tracks between pins, on M4 and M6. The band's pin
 # region is widened over the macro rows until the contribution pins take at
 # most PIN_SLOT_FILL of its slots.
 PIN_SLOTS_PER_UM = 1 / (2 * 0.048) + 1 / (2 * 0.064)
-PIN_SLOT_FILL    = 0.8
+PIN_SLOT_FILL    = 0.5
+
+# The contribution pins, their registers and the registers' hold buffers
+# filled the band's west end to 85 to 97% on the first clock tree database
+# at 46%, and global routing there did not converge after the hold repair.
+# The macro rows therefore stand WEST_STRIP um east of the core edge, so
+# that logic rows run along the whole west edge beside the pins.
+WEST_STRIP = 3.24
 
 # ----------------------------------------------------------------------------
 # Plan of each level
@@ -75,7 +78,7 @@ LEVELS = {
         "utilization": 0.46,
         "banks":       8,
         "macro":       "fakeregfile_128x64",
-        "halo":        (1.08, 0.54),
+        "halo":        (0.54, 0.54),
         "pins": [
             ("left_band",  ["ctb0_*", "ctb1_*", "ctb2_*", "ctb3_*"]),
             ("right_band", ["vox_*"]),
@@ -117,22 +120,6 @@ def read_design(path, macro_name):
     pins = sum(1 for term in master.getMTerms() if term.getSigType() == "SIGNAL")
     ports = [term.getName() for term in block.getBTerms()]
     return cell_area, sorted(macros, key=bank_key), size, pins, ports, block
-
-
-def bank_share(block):
-    # Logic gates lose their module in flat synthesis, so the banks' share of
-    # the area is taken from the registers, which keep it.
-    scale = block.getDbUnitsPerMicron()
-    bank = total = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or not master.isSequential():
-            continue
-        area = master.getWidth() * master.getHeight() / scale ** 2
-        total += area
-        if inst.getName().startswith("gen_bank"):
-            bank += area
-    return bank / total
 
 
 def bank_key(name):
@@ -190,26 +177,36 @@ def lane_slots(width, height, macro, channel):
     return slots, channel
 
 
-def accum_outline(plan, cell_area, share, macro, lane_pins):
+def accum_outline(plan, cell_area, macro):
     # Two rows of facing pairs, flush with the south and north core edges,
-    # one bank a pair. Each channel holds its own bank's logic, and the band
+    # one bank a pair, beside a strip of logic rows along the west edge. Each channel holds its own bank's logic, and the band
     # between the rows holds the crossbar, drain and pin registers, beside the
     # contribution pins on the west edge and the voxel pins on the east edge.
+    # The core area follows from the utilization. The channel width is chosen
+    # so that the channels' rows and the band's rows are filled alike.
     macro_width, macro_height = macro
     halo_x, halo_y = plan["halo"]
     pairs = plan["banks"] // 2
-
-    bank_area = cell_area * share / plan["banks"] * LOGIC_GROWTH / CHANNEL_LOGIC_FILL
-    channel = snap(bank_area / macro_height + 2 * halo_x, SITE_WIDTH, up=True)
-    pitch = snap(2 * macro_width + channel, SITE_WIDTH, up=True)
-    width = pairs * pitch
-
-    band_area = cell_area * (1 - share) * LOGIC_GROWTH / BAND_LOGIC_FILL
-    band = band_area / width + 2 * halo_y
     macro_area = 2 * plan["banks"] * macro_width * macro_height
-    planned = (cell_area / plan["utilization"] + macro_area) / width
-    height = snap(max(2 * macro_height + band, planned), ROW_HEIGHT, up=True)
-    return width, height, pitch, channel
+    core_area = cell_area / plan["utilization"] + macro_area
+
+    best = None
+    for sites in range(round(2 * halo_x / SITE_WIDTH) + 20, 400):
+        pitch = round(2 * macro_width / SITE_WIDTH + 0.5) * SITE_WIDTH + sites * SITE_WIDTH
+        width = round(WEST_STRIP + pairs * pitch, 4)
+        height = snap(core_area / width, ROW_HEIGHT)
+        channel = pitch - 2 * macro_width
+        band = height - 2 * macro_height - 2 * halo_y
+        if band <= 0:
+            break
+        channel_rows = plan["banks"] * (channel - 2 * halo_x) * macro_height
+        band_rows = pairs * pitch * band + (WEST_STRIP - halo_x) * height
+        fill_ratio = (BANK_LOGIC_SHARE / channel_rows) / ((1 - BANK_LOGIC_SHARE) / band_rows)
+        if best is None or abs(fill_ratio - 1) < abs(best[0] - 1):
+            best = (fill_ratio, width, height, round(pitch, 4), round(channel, 4))
+    if best is None:
+        raise SystemExit("accum: no channel width fits the core area")
+    return best[1:]
 
 
 def accum_slots(width, height, macro, pitch):
@@ -217,11 +214,11 @@ def accum_slots(width, height, macro, pitch):
     # ping macro is mirrored on the west side of its channel and the pong
     # macro faces it from the east, back to back with the next pair.
     macro_width, macro_height = macro
-    pairs = round(width / pitch)
+    pairs = round((width - WEST_STRIP) / pitch)
     slots = []
     for y in (0.0, height - macro_height):
         for pair in range(pairs):
-            x = pair * pitch
+            x = WEST_STRIP + pair * pitch
             slots.append((x, y, "MY"))
             slots.append((snap(x + pitch - macro_width, SITE_WIDTH), y, "R0"))
     return slots
@@ -245,7 +242,8 @@ def place_slots(slots, macros, macro_height, core_height):
 # ----------------------------------------------------------------------------
 
 def pin_regions(gap):
-    # The accum band's region, widened past the band, is given as gap.
+    # The accum band's regions are given as gap: the west one, widened past
+    # the band along the logic strip, and the east one, the band's own span.
     regions = {
         "left":   "left:*",
         "right":  "right:*",
@@ -254,7 +252,7 @@ def pin_regions(gap):
     }
     if gap:
         regions["left_band"] = f"left:{gap[0]:.3f}-{gap[1]:.3f}"
-        regions["right_band"] = f"right:{gap[0]:.3f}-{gap[1]:.3f}"
+        regions["right_band"] = f"right:{gap[2]:.3f}-{gap[3]:.3f}"
     return regions
 
 
@@ -343,7 +341,7 @@ def main():
         slots, channel = lane_slots(width, height, macro, channel)
     else:
         lane_pins = sum(1 for port in ports if re.match(r"ctb\d+_", port))
-        width, height, pitch, channel = accum_outline(plan, cell_area, bank_share(block), macro, lane_pins)
+        width, height, pitch, channel = accum_outline(plan, cell_area, macro)
         slots = accum_slots(width, height, macro, pitch)
     if len(slots) != len(macros):
         raise SystemExit(f"{len(macros)} macros for {len(slots)} slots")
@@ -355,8 +353,9 @@ def main():
     if args.level == "accum":
         rows = sorted({y for _, _, y, _ in placed})
         middle = (rows[0] + macro[1] + rows[-1]) / 2
-        span = max(rows[-1] - rows[0] - macro[1], lane_pins / PIN_SLOTS_PER_UM / PIN_SLOT_FILL)
-        gap = (middle - span / 2, middle + span / 2)
+        band = rows[-1] - rows[0] - macro[1]
+        span = max(band, lane_pins / PIN_SLOTS_PER_UM / PIN_SLOT_FILL)
+        gap = (middle - span / 2, middle + span / 2, middle - band / 2, middle + band / 2)
 
     os.makedirs(args.out, exist_ok=True)
     header = HEADER.format(level=args.level)
