@@ -135,13 +135,20 @@ $(LEVELS:%=%-targets): %-targets:
 # final stage then writes the reports, netlist, SPEF and GDS
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 5
+
+# The accumulation partition's ECO reads its constraints again on the routed
+# parasitics, so that its port budgets count from the final tree's mean clock
+# arrival as at sign-off. Route 5's first ECO kept the flow's reference
+# register, which left its contribution inputs at +2.5 ps in the flow and
+# -6.8 ps at sign-off. The lane's ECO, signed off before, keeps the flow's.
+ECO_SDC_accum := $(ROOT)/constraints/accum_flow.sdc
 $(LEVELS:%=%-eco): %-eco:
 	mkdir -p build/$*/results/asap7/$*/eco
 	for suffix in odb sdc spef; do \
 	  cp build/$*/results/asap7/$*/base/6_final.$$suffix build/$*/results/asap7/$*/eco/6_0_routed.$$suffix; \
 	done
 	$(call orfs_variant,$*,eco) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SLEW_PINS=$(wildcard $(ROOT)/flow/$*/eco_slew_pins.txt) \
+	  ECO_SLEW_PINS=$(wildcard $(ROOT)/flow/$*/eco_slew_pins.txt) ECO_SDC=$(ECO_SDC_$*) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call orfs_variant,$*,eco) do-finish do-gds
 

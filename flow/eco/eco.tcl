@@ -8,7 +8,7 @@
 # are routed again. The result is the variant's 5_route.odb, from which the
 # flow's own final stage writes the reports, netlist, SPEF and GDS.
 #
-# Options, each off unless set (the partitions' ECOs use none of them):
+# Options, each off unless set (the lane's ECO uses none of them):
 #   ECO_SDC      constraints read again once the parasitics are in, with the
 #                tree marked built, so that each port budget takes a new
 #                reference register at the final tree's mean clock arrival,
@@ -33,8 +33,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # Top route 6: the reference registers that the flow chose after the tree
-# ended 30 ps after the final tree's mean arrival at SS (buffers that repair
-# added on clock nets later), so sign-off, which reads the constraints again,
+# ended 30 ps after the final tree's mean arrival at SS (the port balance
+# moved leaves later), so sign-off, which reads the constraints again,
 # found hold misses on the scan inputs that the flow's final report had not
 # (-36.7 ps against -6.7 ps).
 if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
