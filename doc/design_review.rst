@@ -194,7 +194,8 @@ it, and the test that shows it.
        zero windows, so it drains and is zeroed behind the drain before the
        volume ends. Clearing ``CTRL.ARM`` lets the volume finish.
      - case ``err_split`` compared in full; disarm in mid-volume in the
-       bench
+       bench; ``make mutant-r15`` builds two mutants that carry partial
+       sums into the next volume, and the bench catches both
    * - R16
      - Sums that saturate on every add depend on the order in which the
        lanes' contributions arrive, which output backpressure changes.
