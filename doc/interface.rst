@@ -197,8 +197,9 @@ write stays set.
 0 or more than 512 completes with PSLVERR and leaves the register unchanged. The sequencer
 reads ``TILES`` when a volume starts.
 
-``VOL_CYCLES`` counts the ``clk`` cycles in which ``STATUS.BUSY`` was high
-during the last finished volume. ``LANE_WAIT`` counts the cycles of
+``VOL_CYCLES`` counts the ``clk`` cycles of the current or last volume in
+which ``STATUS.BUSY`` was high, so once a volume has finished it holds that
+volume's count. ``LANE_WAIT`` counts the cycles of
 the current or last volume in which at least one lane had ``win_wait`` high.
 ``FORWARDS`` counts the accumulations of the current or last volume that took
 their old sum from the forwarding registers instead of the macro, and
