@@ -243,3 +243,4 @@ include scripts/checks.mk
 include scripts/figures.mk
 include scripts/scan.mk
 include scripts/power.mk
+include scripts/stepb.mk
