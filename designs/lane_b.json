@@ -59,7 +59,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=err_notlast",
-      "+test=err_long",
+      "+test=gaps",
       "+test=err_short",
       "+test=repeat",
       "+test=saturate",

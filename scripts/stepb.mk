@@ -3,7 +3,7 @@
 # ============================================================================
 
 STEPB         := build/stepb
-STEPB_PATCHES := eco/lane_wait_gating.patch eco/sticky_overflow.patch
+STEPB_PATCHES := eco/lane_wait_gating.patch eco/sticky_overflow.patch eco/bench.patch
 
 .PHONY: stepb-rtl
 
