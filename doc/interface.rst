@@ -182,13 +182,20 @@ Bits    Name        Access  Function
 2       INIT        RO      the accumulation clear is running
 3       DONE        W1C     a volume has finished
 4       WIN_ERR     W1C     a malformed window was seen
-5       reserved    RO      reads 0
+5       OVF         W1C     a voxel sum was limited to 24 bits (stepping B);
+                            reads 0 in stepping A
 6       COLLISION   W1C     two contributions met one bank in one cycle
 31:7    reserved    RO      read 0
 ======  ==========  ======  ====================================================
 
 A W1C bit that is set by hardware in the same cycle as it is cleared by a
 write stays set.
+
+``STATUS.OVF`` is set by every voxel whose I or Q sum is limited on output,
+the voxels that ``OVF_COUNT`` counts, and stays set across volumes until a
+write of one clears it. When such a voxel and a write of one to OVF meet in
+one cycle, OVF stays set. ``rst_n`` clears OVF, and ``presetn`` alone leaves
+it unchanged. In stepping A, bit 5 is reserved and reads 0.
 
 3.3 Counters and TILES
 ----------------------
@@ -253,3 +260,11 @@ falls by the end of that access or one ``pclk`` cycle later.
 The sequencer reads the parameter words of the next expected origin ahead
 while the converter is armed. A table read from APB and a read-ahead that
 meet on the macro's read port are served APB first.
+
+4. Stepping B
+=============
+
+Stepping B has the ports, registers and timing of stepping A, with
+``STATUS.OVF`` added. Its lanes also stop the clock of their stepper,
+mapper, interpolator and rotator while they wait for a window. That gating
+changes nothing at the ports but the power drawn.

@@ -603,3 +603,138 @@ last tile's drain add about 1%. The workload run measures the steady tile
 period as the spacing of ``m_axis_tlast`` and the first tile's latency, and
 projects a full volume as the latency plus 511 periods. The run recorded in
 the README gives 2,123,839 cycles against the limit of 2.6 M.
+
+9. Stepping B
+=============
+
+Stepping B is a metal-only respin of stepping A with two changes, built from
+spare cells on the routed databases of stepping A. Both steppings are
+delivered. The RTL of stepping A stays as it is in ``rtl/``, and its changes
+are patches in ``eco/`` that ``make stepb-rtl`` applies to a copy in
+``build/stepb``, together with the testbench changes. ``design_b.json`` and
+``designs/lane_b.json`` read that copy, and ``signoff/pambiche_b.toml`` and
+``signoff/lane_b.toml`` sign it off against the same locked limits.
+
+=====  ====================  ==========  ==================================================
+Item   Change                Level       Patch
+=====  ====================  ==========  ==================================================
+1      Lane wait gating      lane        ``eco/lane_wait_gating.patch``
+2      Sticky overflow       pambiche    ``eco/sticky_overflow.patch``
+=====  ====================  ==========  ==================================================
+
+9.1 Lane wait gating
+--------------------
+
+In stepping A the lane's clock gate (section 5) closes only while ``run`` is
+low. In stepping B it also closes while the lane waits for its next window.
+The enable is::
+
+    gate_enable = (run_pin | ~reset_n) & (~window_wait | ready[next_half])
+
+``run_pin`` and ``reset_n`` are the lane's pin registers, and ``window_wait``,
+``ready[1:0]`` and ``next_half`` are registers of the lane control. A half is
+ready from the last beat of its window until the window starts, and
+``next_half`` points to the half that starts next. The second term is needed
+because the stepper loads the new window's steps on the edge on which the
+window starts, while ``window_wait`` is still high in the cycle before that
+edge. A lane can start only when its next half is ready, so the gate is open
+on every start edge.
+
+The gate latches its enable while ``clk`` is low, so the enable of cycle n
+passes or blocks the edge that ends cycle n. The table below follows a lane
+whose next window arrives after its drain. Cycle d holds the window's last
+contribution in the rotator register, and the next window's last beat
+reaches the lane's pin register at edge w.
+
+=============  ===============================================================  ===========
+Cycle          Event                                                            Enable
+=============  ===============================================================  ===========
+d              last contribution in the rotator register, no voxel issuing      1
+d + 1          ``window_wait`` set, the rotator's valid flag clear              0
+d + 2 to w-1   the lane waits, edges d + 2 to w are blocked                     0
+w              ``ready[next_half]`` set; the window starts in this cycle when   1
+               its tile slot is free
+w + 1          first voxel issued, ``window_wait`` clear                        ``run``
+=============  ===============================================================  ===========
+
+The last gated edge before the wait is therefore d + 1, and the gate opens
+again for the edge that starts the next window. A window that is written by
+edge d + 1 starts exactly one cycle after the drain, and the gate then stays
+open throughout. A window that is ready while its tile slot is still draining
+keeps the gate open until it starts, which costs power but is harmless,
+because every valid flag behind the gate is 0 while the lane waits.
+
+Steady streaming never raises ``window_wait``, because a window round of
+4 x 259 stream cycles leaves each lane's next window ready 12 cycles after
+its last issue, well before the 37-cycle drain. Gaps in the stream, the
+first window of a volume that follows another and windows held behind a
+draining tile do raise it. An assertion in the lane checks that the gate is
+open on every edge on which a window starts or a voxel moves through the
+gated stages.
+
+9.2 Sticky overflow
+-------------------
+
+``STATUS.OVF`` (bit 5) is set by the registered copy of the accumulation
+partition's ``ovf`` pulse, the register that also counts ``OVF_COUNT``, and
+is cleared by writing one to it. It lives in the core domain beside the
+other status flags and is reset by ``rst_n`` alone::
+
+    overflow_flag <= overflow_seen | (overflow_flag & ~(status_write & write_data[5]))
+
+``status_write`` is the registered write strobe of STATUS, and
+``write_data`` the bridge's held write data, as for the other W1C bits, so
+the change adds no crossing. A set and a clear in the same cycle leave the
+flag set.
+
+In stepping A, bit 5 of every register term is constant 0, so synthesis left
+the read data register's bit 5 without a STATUS input. Stepping B inserts the
+flag ahead of that register: its next value takes ``status_select &
+overflow_flag`` in addition to the terms of the other registers, which are 0
+whenever ``status_select`` is high. The flag uses a spare scan flip-flop on
+the ungated ``clk`` tree beside the core register block, which is already on
+a chain.
+
+9.3 Spare-cell logic
+--------------------
+
+Each change is built only from the spare kinds INV, NAND2, NOR2, AOI22 and the
+scan flip-flop SDFH, whose only output is QN. Every tapped register is an SDFH
+of stepping A, so its inverted output is taken where that saves a gate. The
+gate counts below are the plan's. The ECO scripts print the count that they
+build.
+
+The lane wait gating takes five gates. The stepping-A enable net stays in
+place and feeds gate 4, and the clock gate's enable pin moves to gate 5.
+
+=====  ======  =============================================================  ==================
+Gate   Kind    Inputs                                                         Output
+=====  ======  =============================================================  ==================
+1      INV     ``next_half`` QN                                               next_half
+2      AOI22   ``ready[1]`` QN, next_half, ``ready[0]`` QN, ``next_half`` QN  ready[next_half]
+3      NOR2    ``window_wait`` QN, gate 2                                     wait_closed
+4      INV     stepping-A ``gate_enable``                                     gate_enable_n
+5      NOR2    gate 4, gate 3                                                 gate enable pin
+=====  ======  =============================================================  ==================
+
+The sticky overflow takes nine cells, the flip-flop included. The read data
+register's bit 5 holds its value unless a register is selected. In the
+stepping-A netlist the input that loads it carries the inverse of the OR of
+the bit-5 terms, so gates 8 and 9 remove ``status_hit`` from that inverse,
+and gate 9 takes the input's place.
+
+=====  ======  =============================================================  ==================
+Gate   Kind    Inputs                                                         Output
+=====  ======  =============================================================  ==================
+1      INV     flag QN                                                        flag
+2      AOI22   flag, ``status_write`` QN, flag, ``write_data[5]`` QN          keep_n
+3      NAND2   ``overflow_seen`` QN, gate 2                                   next
+4      NAND2   synchronised ``rst_n``, gate 3                                 d_n
+5      INV     gate 4                                                         flip-flop D
+6      SDFH    spare flip-flop on ``clk``, scan pins as stitched              flag QN
+7      NOR2    ``status_select`` QN, flag QN                                  status_hit
+8      INV     inverted bit-5 term input of the read data register            term
+9      NOR2    gate 8, gate 7                                                 new term input
+=====  ======  =============================================================  ==================
+
+Both changes are well within the limit of 30 gates each.
