@@ -252,3 +252,4 @@ include scripts/scan.mk
 include scripts/power.mk
 include scripts/xor.mk
 include flow/handoff.mk
+include scripts/stepb.mk
