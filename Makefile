@@ -142,12 +142,17 @@ ECO_HOLD_MARGIN  ?= 5
 # register, which left its contribution inputs at +2.5 ps in the flow and
 # -6.8 ps at sign-off. The lane's ECO, signed off before, keeps the flow's.
 ECO_SDC_accum := $(ROOT)/constraints/accum_flow.sdc
+
+# The accumulation partition's ECO routes every net again, which cost its
+# contribution inputs 7 ps against the repair's estimate (ECO 6 of route 5:
+# +5.2 ps repaired, -2.2 ps at sign-off), so its setup repair keeps 15 ps.
+ECO_SETUP_MARGIN_accum := 15
 $(LEVELS:%=%-eco): %-eco:
 	mkdir -p build/$*/results/asap7/$*/eco
 	for suffix in odb sdc spef; do \
 	  cp build/$*/results/asap7/$*/base/6_final.$$suffix build/$*/results/asap7/$*/eco/6_0_routed.$$suffix; \
 	done
-	$(call orfs_variant,$*,eco) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(call orfs_variant,$*,eco) ECO_SETUP_MARGIN=$(or $(ECO_SETUP_MARGIN_$*),$(ECO_SETUP_MARGIN)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_PINS=$(wildcard $(ROOT)/flow/$*/eco_slew_pins.txt) ECO_SDC=$(ECO_SDC_$*) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call orfs_variant,$*,eco) do-finish do-gds
