@@ -145,14 +145,16 @@ ECO_SDC_accum := $(ROOT)/constraints/accum_flow.sdc
 
 # The accumulation partition's ECO routes every net again, which cost its
 # contribution inputs 7 ps against the repair's estimate (ECO 6 of route 5:
-# +5.2 ps repaired, -2.2 ps at sign-off), so its setup repair keeps 15 ps.
-ECO_SETUP_MARGIN_accum := 15
+# +5.2 ps repaired, -2.2 ps at sign-off). A margin of 15 ps (ECO 7) sized up
+# 12 cells, which legalisation moved up to 12 um along the west strip, and
+# left -98 ps, so the margin stays at 5 ps and the nearest inputs take SLVT
+# drivers afterwards (make accum-vt, flow/accum/vt_swap_pins.txt).
 $(LEVELS:%=%-eco): %-eco:
 	mkdir -p build/$*/results/asap7/$*/eco
 	for suffix in odb sdc spef; do \
 	  cp build/$*/results/asap7/$*/base/6_final.$$suffix build/$*/results/asap7/$*/eco/6_0_routed.$$suffix; \
 	done
-	$(call orfs_variant,$*,eco) ECO_SETUP_MARGIN=$(or $(ECO_SETUP_MARGIN_$*),$(ECO_SETUP_MARGIN)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(call orfs_variant,$*,eco) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_PINS=$(wildcard $(ROOT)/flow/$*/eco_slew_pins.txt) ECO_SDC=$(ECO_SDC_$*) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call orfs_variant,$*,eco) do-finish do-gds
