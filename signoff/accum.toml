@@ -6,9 +6,9 @@ include = "signoff/accum.limits.toml"
 design  = "designs/accum.json"
 
 [vars]
-# The final database is the slew ECO of route 4 (flow/final.txt, make
-# accum-eco), which buffered the one net over the slew limit.
-run = "build/accum/results/asap7/accum/eco"
+# The final database is route 5's ECO with the SLVT drivers of its five
+# nearest contribution inputs (flow/final.txt, make accum-eco, make accum-vt).
+run = "build/accum/results/asap7/accum/vt"
 
 [files]
 # An ECO variant starts from the base run's routed database, so the

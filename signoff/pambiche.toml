@@ -57,7 +57,7 @@ lib  = { slow = "$views/lane_slow.lib", typical = "$views/lane_typical.lib", fas
 [[macro]]
 name = "accum"
 lef  = "$views/accum.lef"
-gds  = "build/accum/results/asap7/accum/eco/6_final.gds"
+gds  = "build/accum/results/asap7/accum/vt/6_final.gds"
 lib  = { slow = "$views/accum_slow.lib", typical = "$views/accum_typical.lib", fast = "$views/accum_fast.lib" }
 
 # The register files have a typical view only. Their Liberty is the flow's
