@@ -437,6 +437,10 @@ be held low for at least 16 ``clk`` cycles, and ``presetn`` for at least 4
 
 Each lane has a clock gate near the root of its stepper, mapper,
 interpolator and rotator clock, enabled by ``run`` or the partition's reset.
+In stepping B that enable also needs ``window_wait`` low or the next half
+ready (section 9.1), so the reset alone no longer opens it. The first edge of
+a reset can then be blocked in a waiting lane, which is harmless because the
+lane's gated valid flags are already 0 and the gate opens on the next edge.
 The accumulation partition's gate is enabled by ``run``, its reset or its
 clear sweep, and the top's stream gate by ``run``, its reset or a valid beat
 at the stream input register. ``run`` is high from the first accepted beat of
@@ -663,6 +667,18 @@ edge d + 1 starts exactly one cycle after the drain, and the gate then stays
 open throughout. A window that is ready while its tile slot is still draining
 keeps the gate open until it starts, which costs power but is harmless,
 because every valid flag behind the gate is 0 while the lane waits.
+
+In stepping B the reset no longer forces the gate open. When the lane's
+``reset_n`` falls while the lane waits and its next half is not ready, the
+enable is 0 in the first cycle of the reset, so the first reset edge does not
+reach the gated registers. ``window_wait`` is on the ungated clock and clears on that
+edge, so the enable is 1 from the second cycle of the reset on. ``rst_n`` is
+held for at least 16 ``clk`` cycles (section 5), so every gated register
+still takes its reset value on the later edges. The blocked edge loses
+nothing, because every valid flag behind the gate is already 0 while the lane
+waits. At power-up ``window_wait`` and the ready flags are unknown until the
+first reset edge, so the enable may be unknown in that one cycle. The later
+edges of the reset pass in either case.
 
 Steady streaming never raises ``window_wait``, because a window round of
 4 x 259 stream cycles leaves each lane's next window ready 12 cycles after
