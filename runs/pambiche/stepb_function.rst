@@ -15,7 +15,7 @@ Stepping B, bench and function sign-off on the RTL
 configurations were then run with signoff 1.6d, two jobs each::
 
     TMPDIR=/tmp signoff run signoff/pambiche_b.toml --only lock,design,bench,mutants,coverage -j 2 --out build/signoff/b_function
-    TMPDIR=/tmp signoff run signoff/lane_b.toml --only lock,design,bench,mutants,coverage -j 2 --out build/signoff/lane_b_function
+    TMPDIR=/tmp signoff run signoff/lane_b.toml --only lock,design,bench,mutants,coverage -j 2 --out build/signoff/lb_function
 
 The bench keeps twelve runs. Run ``err_long`` is gone, its case now follows
 ``err_split`` in run ``err_short``, and its slot holds the new run ``gaps``.
@@ -25,9 +25,10 @@ Run ``saturate`` ends with the STATUS.OVF tests.
 ==========
 
 Both runs end in SIGNOFF PARTIAL with lock, design, bench, coverage and
-mutants passed. Both were run twice, before and after the change of the
-``presetn`` test described in section 3, with the same figures. The figures are compared below with stepping A's last
-sign-off of each level.
+mutants passed. Both were run three times, before and after the change of
+the ``presetn`` test described in section 3 and after the OVF checks of
+section 3.1, with the same figures each time. The figures are compared below
+with stepping A's last sign-off of each level.
 
 =============================  ==================  ==================  ==================  ==================
 Figure                         pambiche_b          pambiche (A)        lane_b              lane (A)
@@ -69,7 +70,13 @@ Run ``saturate`` found the first offset at which an ``OVF_COUNT`` read sees
 the last overflow of a saturated one-tile volume (6,238 cycles after the
 stream starts, the last voxel leaving at 6,246 in every trial). A write of
 one to OVF one cycle earlier then met the last overflow and left OVF set,
-and a write at 6,238 cleared it.
+and a write at 6,238 cleared it. Between those two trials, with OVF still
+set, the run reads STATUS with PWDATA 0xFFFF_FFFF, writes TILES (0x21) and
+table word 0 with bit 5 set while disarmed, and plays a one-tile volume of
+windows that miss every voxel, with only DONE cleared ahead of it. OVF stays
+1 after each step, and ``OVF_COUNT`` reads 0 after the volume. A write of one
+then clears OVF. These steps add 7 us of simulated time to run
+``saturate`` (149 us, 0.99 s on one thread).
 
 3. New checks seen failing
 ==========================
@@ -110,7 +117,70 @@ sweep and the two volumes do not depend on the change they test. With the
 wrong enable, run ``workload`` still passes, because steady streaming never
 raises ``window_wait``.
 
-4. Not run and open
+3.1 OVF held until a write of one
+---------------------------------
+
+The bench first had no check that OVF stays set across volumes or that only
+a write of one to STATUS clears it. Every overflowing volume was one volume
+long and was followed by a clear, and every read carried PWDATA 0. Two wrong
+copies of the patched ``pam_core_regs.sv`` were made in the build folder,
+each a patch on ``build/stepb`` that is not kept in the repository:
+
+- the flag also cleared on the cycle in which ``busy`` rises, as
+  ``OVF_COUNT`` is at the start of a volume;
+- the clear qualified by ``status_select`` in place of ``status_write``, so
+  that a STATUS read clears the flag when its held PWDATA[5] is 1.
+
+Run ``saturate`` was built and run as above on the patched RTL and on each
+copy, with the bench before and after the steps described in section 2.
+
+=========================================  ===================  ==================================================
+RTL                                        Bench before         Bench after
+=========================================  ===================  ==================================================
+patched RTL                                BENCH PASS, 142 us   BENCH PASS, 149 us
+flag also cleared when ``busy`` rises      BENCH PASS, 142 us   STATUS.OVF cleared by a later volume without
+                                                                overflow (at 136 us)
+clear qualified by ``status_select``       BENCH PASS, 142 us   STATUS.OVF cleared by a STATUS read with
+                                                                PWDATA[5] set (at 129 us)
+=========================================  ===================  ==================================================
+
+The TILES and table writes catch neither copy. A TILES write does not select
+STATUS, and a table write never reaches the core registers, so they only
+guard against a flag cleared by any write with bit 5 set. The zero-window
+tiles that run ``saturate`` already used behind case ``saturate_order`` are
+now filled by one task, which the new volume shares.
+
+4. Lane reset during a wait
+===========================
+
+In stepping B the lane's gate is not forced open by its reset. A monitor
+outside the project's bench, on a copy of the patched RTL, printed each
+lane's enable on every edge of its reset in runs ``core_reset`` and
+``saturate``. In run ``core_reset`` no lane waits when ``rst_n`` asserts. In
+run ``saturate`` all four lanes have issued their windows and wait while the
+saturated tile is held on ``m_axis``, so the first reset edge is blocked and
+every later one passes.
+
+::
+
+    MON lane0 cycle 148612 reset edge 0: window_wait 1 next_ready 0 run_pin 0 enable 0
+    MON lane0 cycle 148613 reset edge 1: window_wait 0 next_ready 0 enable 1
+    MON lane0 cycle 148642 reset released after 30 edges
+
+Run ``saturate`` then reads STATUS but plays no further volume. The
+four-state check was also run on the patched RTL, with every changed file
+replaced::
+
+    scripts/xcheck --replace rtl/lane/lane.sv=build/stepb/rtl/lane/lane.sv \
+        --replace rtl/lane/lane_ctrl.sv=build/stepb/rtl/lane/lane_ctrl.sv \
+        --replace rtl/top/pam_core_regs.sv=build/stepb/rtl/top/pam_core_regs.sv \
+        --replace rtl/top/pam_tile_seq.sv=build/stepb/rtl/top/pam_tile_seq.sv \
+        --replace rtl/top/pambiche.sv=build/stepb/rtl/top/pambiche.sv
+
+It passed with 1160 ``clk`` and 113 ``pclk`` samples of the control outputs,
+none unknown, after the power-on reset and after ``rst_n`` alone.
+
+5. Not run and open
 ===================
 
 - The first STATUS read in the first ``pclk`` cycle after ``presetn`` may end
@@ -124,3 +194,5 @@ raises ``window_wait``.
 - The power effect of change 1 was not measured. Steady streaming does not
   show it, so it needs a throttled stream.
 - The six lane survivors of stepping A remain survivors in stepping B.
+- No volume is compared in full after a reset that met a lane wait, and the
+  monitor of section 4 is not part of the bench.
