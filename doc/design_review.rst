@@ -235,3 +235,131 @@ it, and the test that shows it.
        contribution leaves the lane, and ``win_ready`` waits for it.
      - lane RTL assertion on writing a busy half; bench run
        ``test=stalls`` with all lanes released together
+
+4. Stepping-B review
+====================
+
+Stepping B (design specification, section 9) was reviewed twice more. The
+first pass worked cases through the plan's stepping-B part against the lane
+control and stepper RTL, the core registers and the ECO scripts (S1 to S4),
+and the plan was fixed. The second pass worked cases through the RTL
+patches, the specification and the ECO scripts' gate plans (B1 to B4). The
+table below gives each case, its fix and what covers it now. Where the
+covering run still waits for the ECO databases or scripts, the last column
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A waiting lane starts its next window on an edge that an enable of
+       (``run`` or reset) and not ``window_wait`` blocks, because
+       ``window_wait`` is still high in the cycle before the start. The
+       stepper keeps the previous origin's steps and voxel 0 takes a wrong
+       position. No voxel is lost, so a count check passes.
+     - serious
+     - The enable is (``run_pin`` or reset) and (not ``window_wait`` or
+       ``ready[next_half]``), which is open in every cycle in which a start
+       can happen, in five spare gates (specification, section 9.1). The
+       second pass found every start edge open in seven kinds of start, and
+       the gate plan correct against the stepping-A netlist.
+     - bench run ``test=gaps`` compared in full (a start exactly one cycle
+       after the drain, a 200-cycle gap, two volumes back to back) and the
+       lane assertion on the gate; the wrong enable fails ``gaps``,
+       ``stalls`` and ``saturate``. Open: the same runs on the stepping-B
+       netlists, and equivalence.
+   * - S2
+     - Routing the lane change again as a whole block rewires the frozen
+       clock tree and moves the lane's insertion delay, against which the
+       top's boundary paths were closed (+6.6 ps setup, +7.9 ps hold). The
+       sign-off's clock-tree freeze compares cells and sinks, not wires.
+     - serious
+     - The ECO route removes and routes again only the changed nets and
+       keeps every other wire, the clock nets included. In the last lane
+       trial the 17 clock nets kept every wire shape.
+     - a comparison of every unchanged net's wires between the steppings of
+       each level; flat timing of stepping B. Open: no ECO route is clean
+       yet (the last lane trial ended with one M3 spacing violation), so
+       neither has run on a finished database.
+   * - S3
+     - Bit 5 is constant 0 in every register term of stepping A, so
+       synthesis left the read data register's bit 5 without a STATUS input,
+       and there is no reserved input for the flag.
+     - minor
+     - The top change cuts the input of the read data register's bit 5 and
+       inserts the selected flag. Only a STATUS access can change bit 5, so
+       reads of every other register are unchanged.
+     - the ECO script's gate count; equivalence of the stepping-B top with
+       its patched RTL. Open: equivalence waits for the ECO database, and
+       the specification's gate list differs from the script's (B3).
+   * - S4
+     - A window round takes 4 x 259 = 1,036 stream cycles against 1,024
+       lane cycles, so no lane waits in steady streaming, and the workload
+       run and its power figures show no effect of change 1.
+     - minor
+     - Bench cases with gaps longer than the 37-cycle drain and a start
+       exactly one cycle after the drain. The power of change 1 must be
+       measured on a throttled stream.
+     - bench run ``test=gaps`` (lanes wait one cycle each behind a 26-cycle
+       gap and 175 cycles each behind a 200-cycle gap). Open: the power of
+       change 1 on a throttled stream has not been measured. No bench run
+       fails without change 1, so only equivalence shows that the gate
+       closes.
+   * - B1
+     - A flag that is also cleared when a volume starts, or by a STATUS read
+       whose PWDATA[5] is 1 (the bridge holds PWDATA on reads as well),
+       passes every bench run, because no check keeps OVF set across a
+       volume or an access other than a write of one.
+     - minor
+     - Run ``saturate`` keeps OVF set through a STATUS read with PWDATA
+       0xFFFF_FFFF, a TILES write and a table write with bit 5 set and a
+       one-tile volume without overflow, and then clears it with a write of
+       one.
+     - bench run ``test=saturate``, seen failing on a copy of each wrong
+       flag
+   * - B2
+     - The ECO route lifts the clock NDR, so changed nets can run 24 nm from
+       clock wires that need 48 nm on M4. The last lane trial had three such
+       segments beside two clock nets. Once the rule is back they are
+       spacing faults on the frozen tree, and they add coupling to clock
+       nets that the top's boundary timing was closed against.
+     - minor
+     - After the ECO's detailed route, fail on any changed-net shape closer
+       than the NDR spacing to a clock wire on its layer and route it again,
+       or block the clock wires' NDR halo during the route.
+     - Open, waits for the ECO scripts: that spacing check in the lane's
+       ECO route, and the lane's clock latency from SPEF in both steppings.
+   * - B3
+     - The specification's gate list for the sticky flag (section 9.3)
+       names NAND2 gates, another cut point and the synchronised ``rst_n``
+       as the reset, while the top's ECO script builds NOR2, NOR2, INV, INV,
+       AOI22, SDFH, NOR2, NOR2 and INV, cuts the read data register's bit-5
+       input and takes the core reset after the ``test_mode`` multiplexer.
+       Both are correct logic, but the spare map would contradict the
+       specification.
+     - minor
+     - Write the built gate list, the cut net and the reset tap into
+       section 9.3.
+     - Open, waits for the ECO scripts: the stepping-B spare map against
+       section 9.3; equivalence.
+   * - B4
+     - The stepping-B lane gate is no longer forced open while the lane's
+       reset is asserted, as the specification's section 5 still said. A lane that waits with
+       its next half not ready when ``rst_n`` asserts blocks the first
+       reset edge, and at power-up the enable can be unknown for one cycle.
+     - minor
+     - No logic change. The blocked edge loses nothing, because a waiting
+       lane's gated valid flags are 0, ``window_wait`` clears on that edge
+       and the reset lasts at least 16 cycles (specification, sections 5
+       and 9.1). Adding ``~reset_n`` to the wait term would take two spare
+       gates.
+     - four-state Icarus run of the control outputs after reset on the
+       patched RTL; bench run ``test=saturate`` asserts ``rst_n`` with all
+       four lanes waiting. Open: no volume is compared after such a reset,
+       and no gate-level run of stepping B has been made.
