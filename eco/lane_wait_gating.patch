@@ -7,7 +7,8 @@
 @@ -84,10 +84,18 @@
    // ==========================================================================
  
-   // Open during reset so that every gated valid flag takes its reset value
+-  // Open during reset so that every gated valid flag takes its reset value
++  // Open during reset from its second edge, once window_wait has cleared
 -  logic gate_enable;
 -  logic gated_clk;
 -
