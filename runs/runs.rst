@@ -67,6 +67,15 @@ top      route 5      GDS, partial sign-off    +16.2    0         -2.2     0    
 top      eco 2        ECO, lost in its final   n/a      n/a       n/a      n/a            0      n/a
 top      route 6      GDS, sign-off            +27.2    0         -36.7    0              0      2,425.9
 top      eco 3        ECO, sign-off            +6.6     0         +7.9     0              0      2,431.5
+accum    place 5      placement (46%, 3a)      +64.9    0         n/a      16 (trial)     n/a    1,786.3
+accum    grt 3        global route, stopped    n/a      n/a       n/a      stopped        n/a    n/a
+accum    place 6      placement (46%, 3b)      +55.5    0         n/a      28 (trial)     n/a    1,778.8
+accum    grt 4        global route             -9.5     n/a       +9.8     0              n/a    n/a
+accum    route 5      GDS                      -268.5   -2,681.3  n/a      0              0      n/a
+accum    eco 5        ECO, sign-off            -6.8     n/a       +6.9     0              0      1,993.1
+accum    eco 6        ECO, sign-off            -2.2     n/a       +7.3     0              0      1,993.1
+accum    eco 7        ECO, slack check         -98.3    n/a       n/a      0              0      n/a
+accum    vt swap      Vt swap, sign-off        +3.4     0         +7.3     0              0      1,993.1
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
