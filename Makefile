@@ -187,7 +187,8 @@ pambiche-final pambiche-gds: export ADDITIONAL_GDS = $(PARTITION_GDS)
 # The top's hold ECO on its routed database, in the flow's eco variant
 # (flow/eco/eco.tcl): the constraints are read again on the routed parasitics,
 # so that the port budgets count from the final tree's mean clock arrival as
-# at sign-off, hold alone is repaired to TOP_ECO_HOLD_MARGIN ps, and only the
+# at sign-off, the nets of the pins in flow/pambiche/eco_slew_pins.txt take a
+# buffer, hold alone is repaired to TOP_ECO_HOLD_MARGIN ps, and only the
 # nets that changed are routed again; the flow's final stage then writes the
 # variant's reports, netlist, SPEF and GDS. Top route 6's sign-off missed hold
 # on scan inputs by up to 36.7 ps at SS, where the flow's own report read 6.7.
@@ -211,6 +212,7 @@ pambiche-eco:
 	  cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO)/6_0_routed.$$suffix; \
 	done
 	$(top_orfs_eco) ECO_SDC=$(ROOT)/constraints/pambiche_flow.sdc ECO_REPAIR=hold ECO_REROUTE=changed \
+	  ECO_SLEW_PINS=$(ROOT)/flow/pambiche/eco_slew_pins.txt \
 	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(top_orfs_eco) do-finish do-gds

@@ -86,9 +86,7 @@ set slew_limit  320.0
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set slew_bound  [expr {$slew_limit * (100 - $slew_margin) / 100.0}]
 set split_nets [dict create]
-if {$eco_repair eq "hold"} {
-  utl::info FLW 971 "ECO: hold repair alone; no slew splits."
-} elseif {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
+if {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
   # Pins that sign-off found over the limit, one a line
   set stream [open $::env(ECO_SLEW_PINS)]
   foreach line [split [read $stream] "\n"] {
@@ -102,6 +100,8 @@ if {$eco_repair eq "hold"} {
     dict set split_nets [[$iterm getNet] getName] 1
   }
   close $stream
+} elseif {$eco_repair eq "hold"} {
+  utl::info FLW 971 "ECO: hold repair alone; no slew splits beyond listed pins."
 } else {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
@@ -116,10 +116,9 @@ if {$eco_repair eq "hold"} {
     }
   }
 }
-if {$eco_repair eq "hold"} {
-} elseif {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
+if {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
   utl::info FLW 962 "ECO: [dict size $split_nets] nets hold the pins of $::env(ECO_SLEW_PINS)."
-} else {
+} elseif {$eco_repair ne "hold"} {
   utl::info FLW 962 "ECO: [dict size $split_nets] nets with loads above [format %.0f $slew_bound] ps on the routed parasitics."
 }
 
@@ -138,6 +137,13 @@ foreach name [dict keys $split_nets] {
       lappend loads [list [$iterm getName] $x $y]
     } elseif {[$iterm isOutputSignal]} {
       set driver [list $x $y]
+    }
+  }
+  # A net driven by an input port counts from the port's pin
+  foreach bterm [$net getBTerms] {
+    if {$driver eq "" && [$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
   if {$driver eq "" || ![llength $loads]} {
