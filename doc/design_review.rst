@@ -153,11 +153,12 @@ below keeps the failing case and the change.
        adjustments).
      - serious
      - Two rows of eight macros with the crossbar, drain and pin registers
-       in a band between them, so the buses run horizontally. The starting
-       utilization falls to 38.5% against the specification's 46%, which
-       stays an open item.
-     - accumulation global route (0 overflows) and detailed route (0
-       violations); floorplan target check
+       in a band between them, so the buses run horizontally. The first
+       such floorplan started at 38.5%; the third reaches 46.1% with
+       narrower channels, smaller halos and a logic strip along the west
+       edge beside the contribution pins.
+     - accumulation global route (0 overflows), detailed route (0
+       violations) and sign-off of route 5; floorplan target check
    * - R21
      - Balanced against the partitions' insertion delay (300 to 361 ps for a
        lane at SS), the top's small register tree was padded with delay

@@ -551,7 +551,11 @@ Row channels (um)            6                 8.1 to 8.4
 The lane is larger than planned because its synthesised netlist is 2.5
 times the estimate (section 8). The accumulation partition stands in two rows
 of eight macros with its crossbar band between them, because four columns of
-four overflowed global routing on the vertical layers.
+four overflowed global routing on the vertical layers. The rows stand 3.24 um
+east of the west core edge, so that a strip of logic rows runs beside the
+contribution pins, which take half the slots of their 24.6 um region. The
+bank channels are as wide as fills their rows like the band's, with halos of
+0.54 um, and the partition starts at 46.1% in 99.8 x 81.8 um.
 
 7.3 Power
 ---------
