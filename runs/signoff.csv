@@ -2,18 +2,18 @@ name,figure,value
 accum,bench_idle_end_ns,16168
 accum,bench_idle_start_ns,14168
 accum,bench_volume_cycles,2.12383e+06
-accum,cell_area_um2,1977.69
-accum,core_area_um2,8436.45
-accum,die_area_um2,8840.73
+accum,cell_area_um2,1993.06
+accum,core_area_um2,7776.39
+accum,die_area_um2,8163.98
 accum,excepted_endpoints,0
 accum,exceptions,4
-accum,hold_slack_ns,0.010781
+accum,hold_slack_ns,0.007307
 accum,period_ns,1
-accum,power_mw,53.0226
-accum,setup_slack_ns,0.027483
+accum,power_mw,53.2442
+accum,setup_slack_ns,0.003411
 accum,synth_cells,10846
 accum,timed_endpoints,11578
-accum,wire_length_um,133525
+accum,wire_length_um,140752
 lane,bench_idle_end_ns,16168
 lane,bench_idle_start_ns,14168
 lane,bench_volume_cycles,2.12383e+06
@@ -32,16 +32,16 @@ lane,wire_length_um,276999
 pambiche,bench_idle_end_ns,16168
 pambiche,bench_idle_start_ns,14168
 pambiche,bench_volume_cycles,2.12383e+06
-pambiche,cell_area_um2,2431.49
-pambiche,core_area_um2,113946
-pambiche,die_area_um2,114264
+pambiche,cell_area_um2,2402.87
+pambiche,core_area_um2,110761
+pambiche,die_area_um2,111521
 pambiche,excepted_endpoints,1140
 pambiche,exceptions,20
-pambiche,hold_slack_ns,0.007879
+pambiche,hold_slack_ns,0.010422
 pambiche,max_delays_ns,6
 pambiche,period_ns,1
-pambiche,power_mw,451.519
-pambiche,setup_slack_ns,0.00658
+pambiche,power_mw,398.235
+pambiche,setup_slack_ns,0.006996
 pambiche,synth_cells,10349
-pambiche,timed_endpoints,11686
-pambiche,wire_length_um,212588
+pambiche,timed_endpoints,11634
+pambiche,wire_length_um,208238
