@@ -63,10 +63,12 @@ final_targets() {
 # Partitions and RTL checks
 # ----------------------------------------------------------------------------
 
-# 8 threads for the lane, 6 for the accumulation partition, one for the rest
+# 8 threads for the lane, 6 for the accumulation partition, one for the rest.
+# No sign-off report exists yet in a clean build, so the full-volume run takes
+# its projection from the bench's own workload run.
 start layout_lane make $(final_targets lane) lane-macro-views
 start layout_accum make $(final_targets accum) accum-macro-views
-start rtl_checks make xcheck reset-retime full-volume
+start rtl_checks make xcheck reset-retime full-volume FULL_VOLUME_ARGS=--workload
 join
 
 # ----------------------------------------------------------------------------
