@@ -204,6 +204,10 @@ TOP_ECO_HOLD_MARGIN ?= 8
 ECO_TRIM_BACK ?= 1.2
 
 .PHONY: pambiche-eco pambiche-pdn-trim
+# The router's pin access failed on an untouched net when only the changed
+# nets were routed again (the first clean build: DRT-1231 at the scan enable
+# of u_tile_seq.params[45], with three changed nets), so the top is routed
+# again in full along its kept guides, as the partitions are.
 pambiche-eco: export ADDITIONAL_GDS = $(PARTITION_GDS)
 pambiche-eco:
 	rm -rf $(TOP_ECO)
@@ -211,7 +215,7 @@ pambiche-eco:
 	for suffix in odb sdc spef; do \
 	  cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO)/6_0_routed.$$suffix; \
 	done
-	$(top_orfs_eco) ECO_SDC=$(ROOT)/constraints/pambiche_flow.sdc ECO_REPAIR=hold ECO_REROUTE=changed \
+	$(top_orfs_eco) ECO_SDC=$(ROOT)/constraints/pambiche_flow.sdc ECO_REPAIR=hold ECO_REROUTE=all \
 	  ECO_SLEW_PINS=$(ROOT)/flow/pambiche/eco_slew_pins.txt \
 	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

@@ -120,7 +120,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make signoff` | every level from a clean checkout to GDS, the timing ECOs, the sign-off command at every level and the project's own checks (`scripts/signoff_all.sh`) |
 | `make LEVEL-place` | a level (`lane`, `accum`, `pambiche`) through detailed placement, then `-cts`, `-grt`, `-route`, `-final`; `LEVEL-gds` runs them all |
 | `make LEVEL-eco` | the timing ECO on a partition's routed database, in the flow's eco variant |
-| `make pambiche-eco` | the top's hold ECO on its routed database, in the eco variant: the constraints read again on the routed parasitics, hold repaired to `TOP_ECO_HOLD_MARGIN` ps (8), the changed nets routed again (`flow/eco/eco.tcl`) |
+| `make pambiche-eco` | the top's hold ECO on its routed database, in the eco variant: the constraints read again on the routed parasitics, hold repaired to `TOP_ECO_HOLD_MARGIN` ps (8), the block routed again along its guides (`flow/eco/eco.tcl`) |
 | `make pambiche-pdn-trim` | the top's routing ECO, in the same eco variant in place of the hold ECO: supply stripe ends that the router's last violations touch are pulled back `ECO_TRIM_BACK` um (1.2) and the signal nets in those violations routed again (`flow/eco/pdn_trim.tcl`); no build step calls it |
 | `make lane-signoff`, `make accum-signoff` | a routed partition's whole sign-off |
 | `make handoff` | both steppings' hand-off views of every level in `build/handoff/A` and `build/handoff/B` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes) with a manifest; fails if a database is missing (`handoff-A` for one stepping) |
