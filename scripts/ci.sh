@@ -54,14 +54,11 @@ other_levels() {
 # Run and count
 # ----------------------------------------------------------------------------
 
-# A rehearsal on a clean clone with an empty HOME took 1,384 s in all, beside
-# a detailed route of the top on 8 threads, when the lane's flow still ran
-# through detailed placement (21 minutes, the longest step); the function
-# checks ended after 10 minutes (the top's, with its mutants, after about
-# 610 s). The lane's flow now stops at global placement, which saves its
-# resizing and legalisation (about 4 minutes on an idle machine). The top's
-# function check takes most of the jobs, since its mutants were the longest
-# step on an earlier machine (1,458 s).
+# A rehearsal on a clean clone with an empty HOME took 805 s in all, run at
+# nice 15 beside the layouts of both partitions on 14 threads; an earlier
+# one, whose lane flow still ran through detailed placement, took 1,384 s.
+# The top's function check takes most of the jobs, since its mutants are the
+# longest step (554 s in the 805 s rehearsal).
 function_check pambiche 6 & top_pid=$!
 function_check lane 3 & lane_function_pid=$!
 function_check accum 2 & accum_function_pid=$!
