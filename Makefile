@@ -216,7 +216,7 @@ pambiche-eco:
 	  cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO)/6_0_routed.$$suffix; \
 	done
 	$(top_orfs_eco) ECO_SDC=$(ROOT)/constraints/pambiche_flow.sdc ECO_REPAIR=hold ECO_REROUTE=all \
-	  ECO_SLEW_PINS=$(ROOT)/flow/pambiche/eco_slew_pins.txt \
+	  ECO_SLEW_PINS=$(ROOT)/flow/pambiche/eco_slew_pins.txt ECO_CLOCK_PINS=$(ROOT)/flow/pambiche/eco_clock_pins.txt \
 	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(top_orfs_eco) do-finish do-gds

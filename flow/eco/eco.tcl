@@ -15,6 +15,7 @@
 #                as sign-off's reading of the same constraints does;
 #   ECO_REPAIR   "hold" repairs hold alone: no slew splits, no repair_design
 #                and no setup repair;
+#   ECO_CLOCK_PINS  clock pins whose long branch is hung on a new buffer;
 #   ECO_REROUTE  "changed" routes again only the nets whose pins changed or
 #                moved, and keeps every other wire.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -183,6 +184,66 @@ foreach name [dict keys $split_nets] {
   }
   utl::info FLW 964 "ECO: $name split over [llength $groups] buffer(s), [llength $loads] loads."
 }
+
+# ----------------------------------------------------------------------------
+# Far clock branches
+# ----------------------------------------------------------------------------
+
+# Top route 7 of the first clean build: the port balance hung the far-sink
+# buffer of u_vox_out.beat[50] on the trunk net that feeds nine stream_clk
+# leaf buffers, and its 145 um branch took every load of that net over the
+# 320 ps slew limit at sign-off (clock_reach_buf_8/A 0.3766 ns at FF). Each
+# pin listed in ECO_CLOCK_PINS gets a buffer of the tree's kind beside the
+# net's other load nearest to it, so that the long branch hangs on the new
+# buffer and the trunk keeps only its leaves.
+set clock_split 0
+if {[info exists ::env(ECO_CLOCK_PINS)] && $::env(ECO_CLOCK_PINS) ne ""} {
+  set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+  set stream [open $::env(ECO_CLOCK_PINS)]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $line]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      utl::error FLW 973 "ECO: clock pin $line is not on a clock net of the design."
+    }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach other [$net getITerms] {
+      if {$other eq $iterm || ![$other isInputSignal]} continue
+      set other_box [$other getBBox]
+      set ox [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+      set oy [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $ox $oy [$other getName]]
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 974 "ECO: clock pin $line has no other load on [$net getName]."
+    }
+    lassign $nearest distance ox oy other_name
+    set scale [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins [get_pins $line] \
+      -location [list [expr {$ox / double($scale)}] [expr {$oy / double($scale)}]] \
+      -buffer_name eco_clock_$clock_split -net_name eco_clock_net_$clock_split
+    # With a single load pin, insert_buffer ignores -net and names the new
+    # net itself, so the net is read back from the pin.
+    set new_net [$iterm getNet]
+    if {$new_net eq "NULL" || $new_net eq $net} {
+      utl::error FLW 975 "ECO: $line is not on a new net after its buffer."
+    }
+    $new_net setSigType CLOCK
+    utl::info FLW 976 "ECO: $line on [$net getName] hung on eco_clock_$clock_split beside $other_name, [format %.1f [expr {$distance / double($scale)}]] um away."
+    incr clock_split
+  }
+}
+utl::info FLW 977 "ECO: $clock_split far clock branches buffered."
 
 # ----------------------------------------------------------------------------
 # Repair
