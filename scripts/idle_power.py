@@ -23,6 +23,11 @@ IDLE_LIMIT = 0.15
 ANNOTATION_MINIMUM = 0.90
 THREADS = 3
 SIM_SECONDS = 3600
+THROTTLED_SIM_SECONDS = 7200
+
+LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+MACROS = ["fakeregfile_128x64", "fakeregfile_64x64"]
+
 
 def final_variant(level):
     for line in (ROOT / "flow" / "final.txt").read_text().splitlines():
@@ -32,16 +37,19 @@ def final_variant(level):
     raise SystemExit(f"FAIL  idle_power: flow/final.txt names no variant for {level}")
 
 
-LEVELS = {
-    "top":   {"module": "pambiche", "results": f"build/pambiche/results/asap7/pambiche/{final_variant('pambiche')}",
-              "instances": [""]},
-    "lane":  {"module": "lane",     "results": f"build/lane/results/asap7/lane/{final_variant('lane')}",
-              "instances": ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]},
-    "accum": {"module": "accum",    "results": f"build/accum/results/asap7/accum/{final_variant('accum')}",
-              "instances": ["u_accum"]},
+# Stepping B rebuilds the lane and the top in the stepb variant and keeps the
+# accumulation partition of stepping A.
+VARIANTS = {
+    "A": {"top": final_variant("pambiche"), "lane": final_variant("lane"), "accum": final_variant("accum")},
+    "B": {"top": "stepb", "lane": "stepb", "accum": final_variant("accum")},
 }
-
-MACROS = ["fakeregfile_128x64", "fakeregfile_64x64"]
+DESIGNS = {"A": "design.json", "B": "design_b.json"}
+LEVELS = {
+    "top":   {"module": "pambiche", "instances": [""]},
+    "lane":  {"module": "lane",     "instances": LANES},
+    "accum": {"module": "accum",    "instances": ["u_accum"]},
+}
+BUILD_NAMES = {"top": "pambiche", "lane": "lane", "accum": "accum"}
 
 
 def fail(text):
@@ -84,14 +92,23 @@ def current(stamp, key, outputs):
 # ----------------------------------------------------------------------------
 
 parser = argparse.ArgumentParser(description="Idle standard-cell power of the converter against full load.")
-for level, setting in LEVELS.items():
-    results = setting["results"]
-    parser.add_argument(f"--{level}-netlist", default=f"{results}/6_final.v")
-    parser.add_argument(f"--{level}-sdc", default=f"{results}/6_final.sdc")
-    parser.add_argument(f"--{level}-spef", default=f"{results}/6_final.spef",
-                        help="'none' for a netlist without parasitics")
-    parser.add_argument(f"--{level}-odb", default=None,
-                        help="a placed database in place of netlist and SPEF, with placement parasitics")
+for stepping, prefix in [("A", ""), ("B", "b-")]:
+    for level in LEVELS:
+        if stepping == "B" and level == "accum":
+            continue
+        results = f"build/{BUILD_NAMES[level]}/results/asap7/{BUILD_NAMES[level]}/{VARIANTS[stepping][level]}"
+        parser.add_argument(f"--{prefix}{level}-netlist", default=f"{results}/6_final.v")
+        parser.add_argument(f"--{prefix}{level}-sdc", default=f"{results}/6_final.sdc")
+        parser.add_argument(f"--{prefix}{level}-spef", default=f"{results}/6_final.spef",
+                            help="'none' for a netlist without parasitics")
+        parser.add_argument(f"--{prefix}{level}-odb", default=None,
+                            help="a placed database in place of netlist and SPEF, with placement parasitics")
+parser.add_argument("--steppings", default="A", choices=["A", "AB"],
+                    help="AB also measures stepping B, whose sources make stepb-rtl writes")
+parser.add_argument("--throttled", action="store_true",
+                    help="lane power of every stepping on the bench's throttled stream")
+parser.add_argument("--throttle", type=int, default=None,
+                    help="cycles of stream gap ahead of every window, the bench's own when not given")
 parser.add_argument("--scope", default="pambiche_tb/dut", help="SAIF scope that the power runs read")
 parser.add_argument("--idle-run", default="idle", choices=["idle", "workload"],
                     help="run whose window stands for idle")
@@ -100,39 +117,62 @@ arguments = parser.parse_args()
 
 out = (ROOT / arguments.out).resolve()
 out.mkdir(parents=True, exist_ok=True)
-design = json.loads((ROOT / "design.json").read_text())
-bench = design["bench"]
+steppings = list(arguments.steppings)
+missing = []
 
-levels = {}
-for level in LEVELS:
-    odb = getattr(arguments, f"{level}_odb")
-    netlist = getattr(arguments, f"{level}_netlist")
-    spef = getattr(arguments, f"{level}_spef")
-    sdc = getattr(arguments, f"{level}_sdc")
+
+def level_inputs(stepping, level):
+    prefix = "b_" if stepping == "B" and level != "accum" else ""
+    odb = getattr(arguments, f"{prefix}{level}_odb")
+    netlist = getattr(arguments, f"{prefix}{level}_netlist")
+    spef = getattr(arguments, f"{prefix}{level}_spef")
+    sdc = getattr(arguments, f"{prefix}{level}_sdc")
     inputs = [odb] if odb else [netlist] + ([] if spef == "none" else [spef])
-    for path in inputs + [sdc]:
-        if not (ROOT / path).is_file():
-            fail(f"{level}: {path} does not exist")
-    levels[level] = {"odb": odb and str(ROOT / odb), "netlist": str(ROOT / netlist), "sdc": str(ROOT / sdc),
-                     "spef": "" if odb or spef == "none" else str(ROOT / spef)}
+    absent = [path for path in inputs + [sdc] if not (ROOT / path).is_file()]
+    for path in absent:
+        if not any(path in text for text in missing):
+            missing.append(f"stepping {stepping} {level}: {path} does not exist")
+    if absent:
+        return None
+    return {"odb": odb and str(ROOT / odb), "netlist": str(ROOT / netlist), "sdc": str(ROOT / sdc),
+            "spef": "" if odb or spef == "none" else str(ROOT / spef)}
+
+
+inputs = {stepping: {level: level_inputs(stepping, level) for level in LEVELS} for stepping in steppings}
+complete = [stepping for stepping in steppings if all(inputs[stepping].values())]
+throttled = [stepping for stepping in steppings if arguments.throttled and inputs[stepping]["lane"]]
+if not complete and not arguments.throttled:
+    for text in missing:
+        print(f"FAIL  idle_power: {text}")
+    sys.exit(1)
+
+sources = {}
+for stepping in steppings:
+    design = json.loads((ROOT / DESIGNS[stepping]).read_text())
+    absent = [name for name in design["files"] + design["bench"]["files"] if not (ROOT / name).is_file()]
+    if absent:
+        fail(f"stepping {stepping}: {absent[0]} does not exist (make stepb-rtl writes stepping B's sources)")
+    sources[stepping] = design
 
 # ----------------------------------------------------------------------------
 # Netlists of placed databases
 # ----------------------------------------------------------------------------
 
-for level, paths in levels.items():
-    if not paths["odb"]:
-        continue
-    netlist = out / f"{level}_netlist.v"
-    stamp = out / f"{level}_netlist.stamp"
-    key = digest([paths["odb"]])
-    if not current(stamp, key, [netlist]):
-        code = run(["openroad", "-exit", "-no_splash", OWN / "write_netlist.tcl"], out / f"{level}_netlist.log",
-                   env={"IDLE_POWER_ODB": paths["odb"], "IDLE_POWER_NETLIST": str(netlist)})
-        if code or not netlist.exists():
-            fail(f"{level}: no netlist written from {paths['odb']}")
-        stamp.write_text(key)
-    paths["netlist"] = str(netlist)
+for stepping in steppings:
+    for level, paths in inputs[stepping].items():
+        if not paths or not paths["odb"]:
+            continue
+        netlist = out / f"{stepping}_{level}_netlist.v"
+        stamp = out / f"{stepping}_{level}_netlist.stamp"
+        key = digest([paths["odb"]])
+        if not current(stamp, key, [netlist]):
+            code = run(["openroad", "-exit", "-no_splash", OWN / "write_netlist.tcl"],
+                       out / f"{stepping}_{level}_netlist.log",
+                       env={"IDLE_POWER_ODB": paths["odb"], "IDLE_POWER_NETLIST": str(netlist)})
+            if code or not netlist.exists():
+                fail(f"stepping {stepping} {level}: no netlist written from {paths['odb']}")
+            stamp.write_text(key)
+        paths["netlist"] = str(netlist)
 
 # ----------------------------------------------------------------------------
 # Cell models from the typical Liberty
@@ -203,37 +243,43 @@ if not current(stamp, key, [cell_models]):
 # Cells without Liberty (taps) are physical only and get an empty model
 known = set(re.findall(r"^module (\S+)\(", cell_models.read_text(), re.M))
 physical = models / "physical.v"
-missing = set()
-for level, paths in levels.items():
-    for cell in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", Path(paths["netlist"]).read_text(), re.M):
-        if cell not in known:
-            missing.add(cell)
-for cell in missing:
+absent = set()
+for stepping in steppings:
+    for paths in inputs[stepping].values():
+        if not paths:
+            continue
+        for cell in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", Path(paths["netlist"]).read_text(), re.M):
+            if cell not in known:
+                absent.add(cell)
+for cell in absent:
     if not cell.startswith(("TAPCELL", "FILLER", "DECAP")):
         fail(f"no simulation model for {cell}")
 physical.write_text("// Generated by scripts/idle_power.py: cells without function\n/* verilator tracing_off */\n"
-                    + "".join(f"module {cell}();\nendmodule\n" for cell in sorted(missing)))
+                    + "".join(f"module {cell}();\nendmodule\n" for cell in sorted(absent)))
 
 # ----------------------------------------------------------------------------
 # Bench builds
 # ----------------------------------------------------------------------------
 
-macro_models = [str(ROOT / macro["model"]) for macro in design["macros"] if macro.get("model")]
-bench_files = [str(ROOT / name) for name in bench["files"]]
-include_dirs = sorted({str((ROOT / name).parent) for name in design["files"]})
 driver = [str(OWN / "probe.vlt"), str(OWN / "sim_main.cpp")]
 
 
-def build(name, sources):
+def build(name, stepping, design_sources):
+    design = sources[stepping]
+    bench = design["bench"]
     directory = out / name
     directory.mkdir(exist_ok=True)
     binary = directory / "obj" / "bench"
     stamp = directory / "build.stamp"
-    files = sources + macro_models + [str(cell_models), str(physical)] + bench_files + driver
+    macro_models = [str(ROOT / macro["model"]) for macro in design["macros"] if macro.get("model")]
+    include_dirs = sorted({str((ROOT / file).parent) for file in design["files"]})
+    files = (design_sources + macro_models + [str(cell_models), str(physical)]
+             + [str(ROOT / file) for file in bench["files"]] + driver)
     key = digest(files)
     if current(stamp, key, [binary]):
         return binary
-    verilate = ["verilator", "--cc", "--exe", "--timing", "--trace-saif", "--trace-underscore", "--timescale", bench.get("timescale", "1ns/1ps"),
+    verilate = ["verilator", "--cc", "--exe", "--timing", "--trace-saif", "--trace-underscore",
+                "--timescale", bench.get("timescale", "1ns/1ps"),
                 "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                 "--top-module", bench["top"], "--prefix", "Vbench", "-o", "bench",
                 "--Mdir", directory / "obj", "--output-split", "20000", "--output-split-cfuncs", "2000"]
@@ -247,13 +293,13 @@ def build(name, sources):
     return binary
 
 
-def simulate(binary, name, run_name, extra, outputs=()):
+def simulate(binary, name, run_name, extra, outputs=(), timeout=SIM_SECONDS):
     tag = hashlib.sha256(repr(extra).encode()).hexdigest()[:12]
     log = out / name / f"{run_name}_{tag}.log"
     stamp = out / name / f"{run_name}_{tag}.stamp"
     key = digest([binary], extra)
     if not current(stamp, key, [log, *outputs]):
-        code = run([binary, f"+test={run_name}", *extra, "+period_ns=1"], log, timeout=SIM_SECONDS)
+        code = run([binary, f"+test={run_name}", *extra, "+period_ns=1"], log, timeout=timeout)
         text = log.read_text()
         if code or "BENCH PASS" not in text or "BENCH FAIL" in text:
             fail(f"{name} run {run_name} did not pass, see {log}")
@@ -261,52 +307,167 @@ def simulate(binary, name, run_name, extra, outputs=()):
     return log.read_text()
 
 
-# The reference run marks the windows: the idle test prints its own, and the
-# workload window spans whole tile periods while samples still stream in.
-rtl_sources = [str(ROOT / name) for name in design["files"]]
-rtl_binary = build("rtl", rtl_sources)
-with ThreadPoolExecutor(2) as pool:
-    jobs = {run_name: pool.submit(simulate, rtl_binary, "rtl", run_name, ()) for run_name in ["idle", "workload"]}
-    reference = {run_name: job.result() for run_name, job in jobs.items()}
+def saif_extra(name, run_name, window, scopes):
+    start, end = window
+    label = f"{run_name}_{start}_{end}_{scopes}"
+    saif = out / name / f"{hashlib.sha256(label.encode()).hexdigest()[:12]}.saif"
+    extra = [f"+saif={saif}", f"+saif_from_ps={start}", f"+saif_to_ps={end}"]
+    extra += [f"+saif_scope={scope}" for scope in scopes]
+    return saif, tuple(extra + throttle_plusargs(run_name))
 
-figures = dict(re.findall(r"^FIGURE (idle_\w+_ns) (\d+)", reference["idle"], re.M))
-if set(figures) != {"idle_start_ns", "idle_end_ns"}:
-    fail("the idle run printed no idle window")
-windows = {"idle": (int(figures["idle_start_ns"]) * 1000, int(figures["idle_end_ns"]) * 1000)}
-tile_ends = [int(value) for value in re.findall(r"^IDLE_POWER tlast_ps (\d+)", reference["workload"], re.M)]
-if len(tile_ends) < 4:
-    fail(f"the workload run ended {len(tile_ends)} tiles, at least 4 are needed")
-windows["workload"] = (tile_ends[1], tile_ends[-2])
-if arguments.idle_run == "workload":
-    windows["idle"] = windows["workload"]
-for run_name, (start, end) in windows.items():
-    print(f"window {run_name:<8} {start / 1000:10.1f} ns to {end / 1000:10.1f} ns, {(end - start) // 1000} cycles")
 
-# Every level as its netlist, so one build gives all levels' activity
-gate_sources = [paths["netlist"] for paths in levels.values()]
-gate_binary = build("gates", gate_sources)
+def throttle_plusargs(run_name):
+    if run_name == "throttled" and arguments.throttle is not None:
+        return [f"+throttle={arguments.throttle}"]
+    return []
 
-# The whole design under test is dumped, and --scope picks where power reads it
-scope = f"{bench['top']}.dut"
-gate = {}
-with ThreadPoolExecutor(2) as pool:
-    jobs = {}
-    saif = {}
-    for run_name, source_run in [("idle", arguments.idle_run), ("workload", "workload")]:
-        start, end = windows[run_name]
-        window = f"{source_run}_{start}_{end}_{scope}"
-        saif[run_name] = out / "gates" / f"{hashlib.sha256(window.encode()).hexdigest()[:12]}.saif"
-        extra = (f"+saif={saif[run_name]}", f"+saif_from_ps={start}", f"+saif_to_ps={end}", f"+saif_scope={scope}")
-        if (source_run, extra) not in jobs:
-            jobs[source_run, extra] = pool.submit(simulate, gate_binary, "gates", source_run, extra, [saif[run_name]])
-        gate[run_name] = jobs[source_run, extra]
-    gate = {run_name: job.result() for run_name, job in gate.items()}
 
 # The netlists must run cycle for cycle as the RTL does, or the windows differ
-marks = re.compile(r"^(FIGURE .*|IDLE_POWER tlast_ps .*|tile \d+ ends .*)$", re.M)
-for run_name, source_run in [("idle", arguments.idle_run), ("workload", "workload")]:
-    if marks.findall(gate[run_name]) != marks.findall(reference[source_run]):
-        fail(f"the netlists' {source_run} run differs in timing from the RTL's")
+MARKS = re.compile(r"^(FIGURE .*|IDLE_POWER tlast_ps .*|tile \d+ ends .*|LANE_WAIT .*)$", re.M)
+
+
+def same_timing(stepping, name, run_name, text, reference):
+    if MARKS.findall(text) != MARKS.findall(reference):
+        fail(f"stepping {stepping}: the {name} {run_name} run differs in timing from the RTL's")
+
+
+# The workload window spans whole tile periods while samples still stream in
+def tile_window(text, run_name):
+    tile_ends = [int(value) for value in re.findall(r"^IDLE_POWER tlast_ps (\d+)", text, re.M)]
+    if len(tile_ends) < 4:
+        fail(f"the {run_name} run ended {len(tile_ends)} tiles, at least 4 are needed")
+    return tile_ends[1], tile_ends[-2]
+
+
+# ----------------------------------------------------------------------------
+# Reference runs on RTL
+# ----------------------------------------------------------------------------
+
+# The reference run marks the windows, and the idle test prints its own
+dut = f"{sources['A']['bench']['top']}.dut"
+lane_scopes = [f"{dut}.{lane}" for lane in LANES]
+reference = {}
+windows = {}
+rtl_throttled_saif = {}
+for stepping in steppings:
+    name = f"{stepping}_rtl"
+    binary = build(name, stepping, [str(ROOT / file) for file in sources[stepping]["files"]])
+    run_names = ["idle", "workload"] + (["throttled"] if arguments.throttled else [])
+    with ThreadPoolExecutor(THREADS) as pool:
+        jobs = {run_name: pool.submit(simulate, binary, name, run_name, tuple(throttle_plusargs(run_name)),
+                                      (), THROTTLED_SIM_SECONDS)
+                for run_name in run_names}
+        reference[stepping] = {run_name: job.result() for run_name, job in jobs.items()}
+
+    figures = dict(re.findall(r"^FIGURE (idle_\w+_ns) (\d+)", reference[stepping]["idle"], re.M))
+    if set(figures) != {"idle_start_ns", "idle_end_ns"}:
+        fail(f"stepping {stepping}: the idle run printed no idle window")
+    windows[stepping] = {"idle": (int(figures["idle_start_ns"]) * 1000, int(figures["idle_end_ns"]) * 1000),
+                         "workload": tile_window(reference[stepping]["workload"], "workload")}
+    if arguments.idle_run == "workload":
+        windows[stepping]["idle"] = windows[stepping]["workload"]
+    if arguments.throttled:
+        windows[stepping]["throttled"] = tile_window(reference[stepping]["throttled"], "throttled")
+        saif, extra = saif_extra(name, "throttled", windows[stepping]["throttled"], lane_scopes)
+        simulate(binary, name, "throttled", extra, [saif], THROTTLED_SIM_SECONDS)
+        rtl_throttled_saif[stepping] = saif
+    for run_name, (start, end) in windows[stepping].items():
+        print(f"stepping {stepping} window {run_name:<9} {start / 1000:10.1f} ns to {end / 1000:10.1f} ns, "
+              f"{(end - start) // 1000} cycles")
+
+# ----------------------------------------------------------------------------
+# Activity of the netlists
+# ----------------------------------------------------------------------------
+
+# Every level as its netlist, so one build gives all levels' activity. The
+# whole design under test is dumped, and --scope picks where power reads it.
+saifs = {stepping: {} for stepping in steppings}
+for stepping in complete:
+    name = f"{stepping}_gates"
+    binary = build(name, stepping, [paths["netlist"] for paths in inputs[stepping].values()])
+    with ThreadPoolExecutor(2) as pool:
+        jobs = {}
+        for run_name, source_run in [("idle", arguments.idle_run), ("workload", "workload")]:
+            saif, extra = saif_extra(name, source_run, windows[stepping][run_name], [dut])
+            if (source_run, extra) not in jobs:
+                jobs[source_run, extra] = pool.submit(simulate, binary, name, source_run, extra, [saif])
+            saifs[stepping][run_name] = (saif, source_run, jobs[source_run, extra])
+        for run_name, (saif, source_run, job) in saifs[stepping].items():
+            same_timing(stepping, "netlists'", source_run, job.result(), reference[stepping][source_run])
+            saifs[stepping][run_name] = saif
+
+# The throttled stream reaches the lane netlists through the RTL of the top
+# and the accumulation partition, so it needs no top database.
+lane_files = set(json.loads((ROOT / "designs" / "lane.json").read_text())["files"])
+accum_files = set(json.loads((ROOT / "designs" / "accum.json").read_text())["files"])
+throttled_saif = {}
+for stepping in throttled:
+    name = f"{stepping}_lanes"
+    design_files = [str(ROOT / file) for file in sources[stepping]["files"]
+                    if re.sub(r"^build/stepb/", "", file) not in lane_files - accum_files]
+    binary = build(name, stepping, design_files + [inputs[stepping]["lane"]["netlist"]])
+    saif, extra = saif_extra(name, "throttled", windows[stepping]["throttled"], lane_scopes)
+    text = simulate(binary, name, "throttled", extra, [saif], THROTTLED_SIM_SECONDS)
+    same_timing(stepping, "lane netlists'", "throttled", text, reference[stepping]["throttled"])
+    throttled_saif[stepping] = saif
+
+
+# ----------------------------------------------------------------------------
+# Gated clock edges
+# ----------------------------------------------------------------------------
+
+# Each lane holds one clock gate, found as the instance with a GCLK pin, and
+# its output toggles twice for every edge that it lets through.
+def gated_edges(saif):
+    edges = {}
+    path = []
+    pending = None
+    net_depth = None
+    depth = 0
+    with open(saif) as handle:
+        for line in handle:
+            if "GCLK" not in line and line.count("(") == line.count(")"):
+                continue
+            for token in re.findall(r"\(|\)|[^\s()]+", line):
+                if token == "(":
+                    depth += 1
+                    continue
+                if token == ")":
+                    if net_depth is not None and depth == net_depth:
+                        net_depth = None
+                    if path and path[-1][1] == depth:
+                        path.pop()
+                    depth -= 1
+                    continue
+                if pending == "INSTANCE":
+                    path.append((token.replace("\\", ""), depth))
+                    pending = None
+                elif token == "INSTANCE":
+                    pending = "INSTANCE"
+                elif token == "NET":
+                    net_depth = depth
+                elif net_depth is not None and token == "GCLK" and depth == net_depth + 1:
+                    pending = "GCLK"
+                elif pending == "GCLK" and token == "TC":
+                    pending = "GCLK_TC"
+                elif pending == "GCLK_TC":
+                    scope = ".".join(name for name, _ in path)
+                    edges[scope] = int(token) // 2
+                    pending = None
+    found = {}
+    for lane in lane_scopes:
+        gates = [scope for scope in edges if scope.startswith(lane + ".")]
+        if len(gates) != 1:
+            fail(f"{saif}: {len(gates)} clock gates under {lane}, one expected")
+        found[lane.rsplit(".", 1)[1]] = edges[gates[0]]
+    return found
+
+
+edge_counts = {}
+for stepping in rtl_throttled_saif:
+    edge_counts[stepping, "RTL"] = gated_edges(rtl_throttled_saif[stepping])
+for stepping in throttled_saif:
+    edge_counts[stepping, "netlist"] = gated_edges(throttled_saif[stepping])
 
 # ----------------------------------------------------------------------------
 # Power of each level
@@ -323,66 +484,132 @@ for macro in MACROS:
     power_libraries.append(str(stripped))
 
 
-def level_power(level):
-    paths = levels[level]
+def level_power(stepping, level, runs):
+    paths = inputs[stepping][level]
     scopes = [f"{arguments.scope}/{instance}".rstrip("/") for instance in LEVELS[level]["instances"]]
     env = {"IDLE_POWER_LIBS": " ".join(power_libraries), "IDLE_POWER_LEVEL": LEVELS[level]["module"],
            "IDLE_POWER_ODB": paths["odb"] or "", "IDLE_POWER_NETLIST": paths["netlist"],
            "IDLE_POWER_SDC": paths["sdc"], "IDLE_POWER_SPEF": paths["spef"],
            "IDLE_POWER_SCOPES": " ".join(scopes), "FLOW_HOME": str(FLOW_HOME),
-           "IDLE_POWER_SAIF_IDLE": str(saif["idle"]), "IDLE_POWER_SAIF_WORKLOAD": str(saif["workload"])}
-    log = out / f"power_{level}.log"
+           "IDLE_POWER_RUNS": " ".join(runs)}
+    for run_name, saif in runs.items():
+        env[f"IDLE_POWER_SAIF_{run_name.upper()}"] = str(saif)
+    log = out / f"power_{stepping}_{level}_{'_'.join(runs)}.log"
 
     # OpenROAD reads a database, OpenSTA a netlist without LEF
     tool = "openroad" if paths["odb"] else "sta"
     if run([tool, "-exit", "-no_splash", "-threads", "1", OWN / "power.tcl"], log, env=env):
-        fail(f"{level}: power run failed, see {log}")
+        fail(f"stepping {stepping} {level}: power run failed, see {log}")
     return log.read_text()
 
 
+jobs = [(stepping, level, saifs[stepping]) for stepping in complete for level in LEVELS]
+jobs += [(stepping, "lane", {"throttled": throttled_saif[stepping]}) for stepping in throttled]
 with ThreadPoolExecutor(THREADS) as pool:
-    reports = dict(zip(LEVELS, pool.map(level_power, LEVELS)))
+    reports = list(pool.map(lambda job: (job, level_power(*job)), jobs))
 
 row = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", re.M)
 results = []
-for level in LEVELS:
-    for block in re.findall(r"^IDLE_POWER begin (\S+) (\S+)\n(.*?)^IDLE_POWER end", reports[level], re.M | re.S):
+for (stepping, level, _), report in reports:
+    for block in re.findall(r"^IDLE_POWER begin (\S+) (\S+)\n(.*?)^IDLE_POWER end", report, re.M | re.S):
         run_name, instance, text = block
         groups = {name: float(total) for name, _, _, _, total in row.findall(text)}
         if "Total" not in groups:
-            fail(f"{level}: no power report for {instance} in the {run_name} run")
+            fail(f"stepping {stepping} {level}: no power report for {instance} in the {run_name} run")
         cells = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
         counts = {source: int(count) for source, count in re.findall(r"^\s*(\w+)\s+(\d+)\s*$", text, re.M)}
         if "unannotated" not in counts:
-            fail(f"{level}: no activity annotation report for {instance}")
+            fail(f"stepping {stepping} {level}: no activity annotation report for {instance}")
         unannotated = counts.pop("unannotated")
         annotated = sum(counts.values())
         pins = annotated + unannotated
-        results.append({"level": level, "instance": instance, "run": run_name, "mw": cells * 1000,
+        results.append({"stepping": stepping, "level": level, "instance": instance, "run": run_name,
+                        "mw": cells * 1000, "clock_mw": groups.get("Clock", 0.0) * 1000,
                         "annotated": annotated / pins if pins else 0.0})
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-print()
-print(f"{'instance':<26} {'run':<9} {'cells mW':>10} {'annotated':>10}")
-for item in results:
-    print(f"{item['instance']:<26} {item['run']:<9} {item['mw']:10.3f} {item['annotated']:10.1%}")
-totals = {run_name: sum(item["mw"] for item in results if item["run"] == run_name) for run_name in windows}
-ratio = totals["idle"] / totals["workload"] if totals["workload"] > 0 else float("inf")
-print()
-print(f"idle     {totals['idle']:10.3f} mW")
-print(f"load     {totals['workload']:10.3f} mW")
-print(f"ratio    {ratio:10.1%}  (limit {IDLE_LIMIT:.0%})")
-(out / "result.json").write_text(json.dumps({"idle_mw": totals["idle"], "load_mw": totals["workload"],
-                                             "ratio": ratio, "windows_ps": windows, "levels": results}, indent=1))
+problems = list(missing)
 
-low = [item for item in results if item["annotated"] < ANNOTATION_MINIMUM]
-for item in low:
-    print(f"FAIL  idle_power: {item['instance']} {item['run']} has {item['annotated']:.1%} of its pins annotated")
-if low:
+if results:
+    print()
+    print(f"{'stepping':<9} {'instance':<26} {'run':<10} {'cells mW':>10} {'annotated':>10}")
+for item in results:
+    print(f"{item['stepping']:<9} {item['instance']:<26} {item['run']:<10} {item['mw']:10.3f} {item['annotated']:10.1%}")
+    if item["annotated"] < ANNOTATION_MINIMUM:
+        problems.append(f"stepping {item['stepping']} {item['instance']} {item['run']} has "
+                        f"{item['annotated']:.1%} of its pins annotated")
+
+
+def total(stepping, run_name, level=None):
+    return sum(item["mw"] for item in results
+               if item["stepping"] == stepping and item["run"] == run_name and level in (None, item["level"]))
+
+
+summary = {"windows_ps": windows, "levels": results, "missing": missing, "steppings": {}}
+print()
+print(f"{'stepping':<9} {'idle mW':>10} {'load mW':>10} {'ratio':>8} {'limit':>7}")
+for stepping in steppings:
+    if stepping not in complete:
+        print(f"{stepping:<9} {'not run':>10} {'not run':>10} {'':>8} {IDLE_LIMIT:7.0%}")
+        continue
+    idle = total(stepping, "idle")
+    load = total(stepping, "workload")
+    ratio = idle / load if load > 0 else float("inf")
+    print(f"{stepping:<9} {idle:10.3f} {load:10.3f} {ratio:8.1%} {IDLE_LIMIT:7.0%}")
+    summary["steppings"][stepping] = {"idle_mw": idle, "load_mw": load, "ratio": ratio}
+    if ratio > IDLE_LIMIT:
+        problems.append(f"stepping {stepping}: idle standard-cell power is {ratio:.1%} of full load, "
+                        f"above {IDLE_LIMIT:.0%}")
+if steppings == ["A"] and "A" in complete:
+    summary.update(summary["steppings"]["A"])
+
+# Stepping B closes the lane gate while a lane waits, so on the throttled
+# stream it must pass fewer edges than stepping A.
+if arguments.throttled:
+    gaps = {re.search(r"^stream held off for (\d+) cycles", reference[stepping]["throttled"], re.M).group(1)
+            for stepping in steppings}
+    print()
+    print(f"throttled stream, {' or '.join(sorted(gaps))} cycles of gap ahead of every window: "
+          f"gated clock edges of each lane in the window, and the four lanes' power")
+    print(f"{'stepping':<9} {'model':<8} {'cycles':>7} " + " ".join(f"{lane:>8}" for lane in LANES)
+          + f" {'passed':>7} {'lanes mW':>10}")
+    throttled_summary = {"gap_cycles": sorted(gaps)}
+    for stepping in steppings:
+        start, end = windows[stepping]["throttled"]
+        cycles = (end - start) // 1000
+        for model in ["RTL", "netlist"]:
+            if (stepping, model) not in edge_counts:
+                print(f"{stepping:<9} {model:<8} {'not run':>7}")
+                continue
+            edges = edge_counts[stepping, model]
+            passed = sum(edges.values()) / (len(LANES) * cycles)
+            power = total(stepping, "throttled", "lane") if model == "netlist" else None
+            print(f"{stepping:<9} {model:<8} {cycles:7d} " + " ".join(f"{edges[lane]:8d}" for lane in LANES)
+                  + f" {passed:7.1%}" + (f" {power:10.3f}" if power is not None else ""))
+            throttled_summary[f"{stepping}_{model}"] = {"cycles": cycles, "edges": edges, "lanes_mw": power}
+    for model in ["RTL", "netlist"]:
+        if ("A", model) in edge_counts and ("B", model) in edge_counts:
+            closed = {lane: edge_counts["A", model][lane] - edge_counts["B", model][lane] for lane in LANES}
+            print(f"edges blocked in stepping B ({model}): " + ", ".join(f"{lane} {count}" for lane, count in closed.items()))
+            if min(closed.values()) <= 0:
+                problems.append(f"stepping B's lane gate passed as many edges as stepping A's on the throttled "
+                                f"stream ({model})")
+    if "A" in throttled and "B" in throttled:
+        before = total("A", "throttled", "lane")
+        after = total("B", "throttled", "lane")
+        saving = before - after
+        print(f"lane wait gating saves {saving:.3f} mW of {before:.3f} mW in four lanes ({saving / before:.1%})")
+        throttled_summary["saving_mw"] = saving
+        throttled_summary["saving"] = saving / before
+    summary["throttled"] = throttled_summary
+
+(out / "result.json").write_text(json.dumps(summary, indent=1))
+
+if problems:
+    for problem in problems:
+        print(f"FAIL  idle_power: {problem}")
     sys.exit(1)
-if ratio > IDLE_LIMIT:
-    fail(f"idle standard-cell power is {ratio:.1%} of full load, above {IDLE_LIMIT:.0%}")
 print("PASS  idle_power")

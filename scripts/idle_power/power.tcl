@@ -36,7 +36,7 @@ if {$::env(IDLE_POWER_SPEF) ne ""} {
 # Activity and power of each instance
 # ----------------------------------------------------------------------------
 
-foreach run {idle workload} {
+foreach run $::env(IDLE_POWER_RUNS) {
   foreach scope $::env(IDLE_POWER_SCOPES) {
     read_saif -scope $scope $::env(IDLE_POWER_SAIF_[string toupper $run])
     puts "IDLE_POWER begin $run $scope"
