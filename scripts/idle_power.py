@@ -140,7 +140,6 @@ def level_inputs(stepping, level):
 
 inputs = {stepping: {level: level_inputs(stepping, level) for level in LEVELS} for stepping in steppings}
 complete = [stepping for stepping in steppings if all(inputs[stepping].values())]
-throttled = [stepping for stepping in steppings if arguments.throttled and inputs[stepping]["lane"]]
 if not complete and not arguments.throttled:
     for text in missing:
         print(f"FAIL  idle_power: {text}")
@@ -379,37 +378,48 @@ for stepping in steppings:
 # Activity of the netlists
 # ----------------------------------------------------------------------------
 
-# Every level as its netlist, so one build gives all levels' activity. The
-# whole design under test is dumped, and --scope picks where power reads it.
-saifs = {stepping: {} for stepping in steppings}
-for stepping in complete:
-    name = f"{stepping}_gates"
-    binary = build(name, stepping, [paths["netlist"] for paths in inputs[stepping].values()])
-    with ThreadPoolExecutor(2) as pool:
-        jobs = {}
-        for run_name, source_run in [("idle", arguments.idle_run), ("workload", "workload")]:
-            saif, extra = saif_extra(name, source_run, windows[stepping][run_name], [dut])
-            if (source_run, extra) not in jobs:
-                jobs[source_run, extra] = pool.submit(simulate, binary, name, source_run, extra, [saif])
-            saifs[stepping][run_name] = (saif, source_run, jobs[source_run, extra])
-        for run_name, (saif, source_run, job) in saifs[stepping].items():
-            same_timing(stepping, "netlists'", source_run, job.result(), reference[stepping][source_run])
-            saifs[stepping][run_name] = saif
-
-# The throttled stream reaches the lane netlists through the RTL of the top
-# and the accumulation partition, so it needs no top database.
+# Each level runs as its netlist inside the RTL of the other two, so that a
+# level can be measured as soon as its own database exists. The partitions'
+# ports are registered, so their netlists must keep the RTL's timing exactly.
 lane_files = set(json.loads((ROOT / "designs" / "lane.json").read_text())["files"])
 accum_files = set(json.loads((ROOT / "designs" / "accum.json").read_text())["files"])
-throttled_saif = {}
-for stepping in throttled:
-    name = f"{stepping}_lanes"
-    design_files = [str(ROOT / file) for file in sources[stepping]["files"]
-                    if re.sub(r"^build/stepb/", "", file) not in lane_files - accum_files]
-    binary = build(name, stepping, design_files + [inputs[stepping]["lane"]["netlist"]])
-    saif, extra = saif_extra(name, "throttled", windows[stepping]["throttled"], lane_scopes)
-    text = simulate(binary, name, "throttled", extra, [saif], THROTTLED_SIM_SECONDS)
-    same_timing(stepping, "lane netlists'", "throttled", text, reference[stepping]["throttled"])
-    throttled_saif[stepping] = saif
+own_files = {"top": set(json.loads((ROOT / DESIGNS["A"]).read_text())["files"]) - lane_files - accum_files,
+             "lane": lane_files - accum_files, "accum": accum_files - lane_files}
+
+
+# OpenSTA reads a single top instance, and the RTL's package comes out as a
+# second, empty one, so it is removed.
+def strip_package(saif):
+    text = saif.read_text()
+    stripped = re.sub(r"^ \(INSTANCE \w+\n \)\n", "", text, flags=re.M)
+    if stripped != text:
+        saif.write_text(stripped)
+
+
+saifs = {}
+for stepping in steppings:
+    for level, paths in inputs[stepping].items():
+        if not paths:
+            continue
+        name = f"{stepping}_{level}"
+        design_files = [str(ROOT / file) for file in sources[stepping]["files"]
+                        if re.sub(r"^build/stepb/", "", file) not in own_files[level]]
+        binary = build(name, stepping, design_files + [paths["netlist"]])
+        scopes = [f"{dut}.{instance}".rstrip(".") for instance in LEVELS[level]["instances"]]
+        run_pairs = [("idle", arguments.idle_run), ("workload", "workload")]
+        if level == "lane" and arguments.throttled:
+            run_pairs.append(("throttled", "throttled"))
+        with ThreadPoolExecutor(THREADS) as pool:
+            jobs = {}
+            for run_name, source_run in run_pairs:
+                saif, extra = saif_extra(name, source_run, windows[stepping][run_name], scopes)
+                jobs[run_name] = (saif, source_run, pool.submit(simulate, binary, name, source_run, extra, [saif],
+                                                                THROTTLED_SIM_SECONDS))
+            saifs[stepping, level] = {}
+            for run_name, (saif, source_run, job) in jobs.items():
+                same_timing(stepping, f"{level} netlist's", source_run, job.result(), reference[stepping][source_run])
+                strip_package(saif)
+                saifs[stepping, level][run_name] = saif
 
 
 # ----------------------------------------------------------------------------
@@ -466,8 +476,9 @@ def gated_edges(saif):
 edge_counts = {}
 for stepping in rtl_throttled_saif:
     edge_counts[stepping, "RTL"] = gated_edges(rtl_throttled_saif[stepping])
-for stepping in throttled_saif:
-    edge_counts[stepping, "netlist"] = gated_edges(throttled_saif[stepping])
+for stepping, level in saifs:
+    if level == "lane" and "throttled" in saifs[stepping, level]:
+        edge_counts[stepping, "netlist"] = gated_edges(saifs[stepping, level]["throttled"])
 
 # ----------------------------------------------------------------------------
 # Power of each level
@@ -503,8 +514,7 @@ def level_power(stepping, level, runs):
     return log.read_text()
 
 
-jobs = [(stepping, level, saifs[stepping]) for stepping in complete for level in LEVELS]
-jobs += [(stepping, "lane", {"throttled": throttled_saif[stepping]}) for stepping in throttled]
+jobs = [(stepping, level, runs) for (stepping, level), runs in saifs.items()]
 with ThreadPoolExecutor(THREADS) as pool:
     reports = list(pool.map(lambda job: (job, level_power(*job)), jobs))
 
@@ -597,7 +607,7 @@ if arguments.throttled:
             if min(closed.values()) <= 0:
                 problems.append(f"stepping B's lane gate passed as many edges as stepping A's on the throttled "
                                 f"stream ({model})")
-    if "A" in throttled and "B" in throttled:
+    if ("A", "netlist") in edge_counts and ("B", "netlist") in edge_counts:
         before = total("A", "throttled", "lane")
         after = total("B", "throttled", "lane")
         saving = before - after
