@@ -560,19 +560,28 @@ def total(stepping, run_name, level=None):
 
 summary = {"windows_ps": windows, "levels": results, "missing": missing, "steppings": {}}
 print()
-print(f"{'stepping':<9} {'idle mW':>10} {'load mW':>10} {'ratio':>8} {'limit':>7}")
+print(f"{'level':<10}" + "".join(f" {stepping + ' idle mW':>12} {stepping + ' load mW':>12}" for stepping in steppings))
+for level in list(LEVELS) + ["total"]:
+    line = f"{level + (' x4' if level == 'lane' else ''):<10}"
+    for stepping in steppings:
+        measured = (stepping, level) in saifs if level != "total" else stepping in complete
+        for run_name in ["idle", "workload"]:
+            line += f" {total(stepping, run_name, None if level == 'total' else level):12.3f}" if measured else f" {'not run':>12}"
+    print(line)
+line = f"{'ratio':<10}"
 for stepping in steppings:
     if stepping not in complete:
-        print(f"{stepping:<9} {'not run':>10} {'not run':>10} {'':>8} {IDLE_LIMIT:7.0%}")
+        line += f" {'':>12} {'':>12}"
         continue
     idle = total(stepping, "idle")
     load = total(stepping, "workload")
     ratio = idle / load if load > 0 else float("inf")
-    print(f"{stepping:<9} {idle:10.3f} {load:10.3f} {ratio:8.1%} {IDLE_LIMIT:7.0%}")
+    line += f" {'':>12} {ratio:12.1%}"
     summary["steppings"][stepping] = {"idle_mw": idle, "load_mw": load, "ratio": ratio}
     if ratio > IDLE_LIMIT:
         problems.append(f"stepping {stepping}: idle standard-cell power is {ratio:.1%} of full load, "
                         f"above {IDLE_LIMIT:.0%}")
+print(line + f"   (limit {IDLE_LIMIT:.0%})")
 if steppings == ["A"] and "A" in complete:
     summary.update(summary["steppings"]["A"])
 
