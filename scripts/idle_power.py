@@ -535,6 +535,8 @@ for (stepping, level, _), report in reports:
         pins = annotated + unannotated
         results.append({"stepping": stepping, "level": level, "instance": instance, "run": run_name,
                         "mw": cells * 1000, "clock_mw": groups.get("Clock", 0.0) * 1000,
+                        "sequential_mw": groups.get("Sequential", 0.0) * 1000,
+                        "combinational_mw": groups.get("Combinational", 0.0) * 1000,
                         "annotated": annotated / pins if pins else 0.0})
 
 # ----------------------------------------------------------------------------
@@ -553,8 +555,8 @@ for item in results:
                         f"{item['annotated']:.1%} of its pins annotated")
 
 
-def total(stepping, run_name, level=None):
-    return sum(item["mw"] for item in results
+def total(stepping, run_name, level=None, group="mw"):
+    return sum(item[group] for item in results
                if item["stepping"] == stepping and item["run"] == run_name and level in (None, item["level"]))
 
 
@@ -594,7 +596,7 @@ if arguments.throttled:
     print(f"throttled stream, {' or '.join(sorted(gaps))} cycles of gap ahead of every window: "
           f"gated clock edges of each lane in the window, and the four lanes' power")
     print(f"{'stepping':<9} {'model':<8} {'cycles':>7} " + " ".join(f"{lane:>8}" for lane in LANES)
-          + f" {'passed':>7} {'lanes mW':>10}")
+          + f" {'passed':>7} {'lanes mW':>10} {'clock':>8} {'seq':>8} {'comb':>8}")
     throttled_summary = {"gap_cycles": sorted(gaps)}
     for stepping in steppings:
         start, end = windows[stepping]["throttled"]
@@ -605,10 +607,16 @@ if arguments.throttled:
                 continue
             edges = edge_counts[stepping, model]
             passed = sum(edges.values()) / (len(LANES) * cycles)
-            power = total(stepping, "throttled", "lane") if model == "netlist" else None
-            print(f"{stepping:<9} {model:<8} {cycles:7d} " + " ".join(f"{edges[lane]:8d}" for lane in LANES)
-                  + f" {passed:7.1%}" + (f" {power:10.3f}" if power is not None else ""))
-            throttled_summary[f"{stepping}_{model}"] = {"cycles": cycles, "edges": edges, "lanes_mw": power}
+            line = f"{stepping:<9} {model:<8} {cycles:7d} " + " ".join(f"{edges[lane]:8d}" for lane in LANES)
+            line += f" {passed:7.1%}"
+            throttled_summary[f"{stepping}_{model}"] = {"cycles": cycles, "edges": edges}
+            if model == "netlist":
+                power = {group: total(stepping, "throttled", "lane", group)
+                         for group in ["mw", "clock_mw", "sequential_mw", "combinational_mw"]}
+                line += f" {power['mw']:10.3f} {power['clock_mw']:8.3f} {power['sequential_mw']:8.3f}"
+                line += f" {power['combinational_mw']:8.3f}"
+                throttled_summary[f"{stepping}_{model}"].update(power)
+            print(line)
     for model in ["RTL", "netlist"]:
         if ("A", model) in edge_counts and ("B", model) in edge_counts:
             closed = {lane: edge_counts["A", model][lane] - edge_counts["B", model][lane] for lane in LANES}
