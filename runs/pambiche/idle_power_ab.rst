@@ -33,9 +33,19 @@ Level    Stepping  Database                             Status
 accum    A and B   ``accum/vt``, 6_final                measured
 lane     A         ``lane/vt``, 6_final                 measured
 lane     B         ``lane/stepb``, 6_final              not available in time
+lane     B (est.)  ``lane/vt`` with the enable rewired  measured, estimate
 top      A         ``pambiche/eco``, 6_final            not available in time
 top      B         ``pambiche/stepb``, 6_final          not built
 =======  ========  ===================================  ===========================
+
+Because stepping B's lane database was not finished, its change was also
+estimated on a copy of stepping A's lane netlist, made outside the project's
+scripts. In that copy the clock gate's enable pin is driven by the five gates
+of the specification (section 9.3), from the QN outputs of ``next_half``,
+``ready[1:0]`` and ``window_wait`` and the stepping-A ``gate_enable`` net. The
+five cells are LVT like the spares, unplaced and without parasitics, and every
+other net keeps the SPEF of stepping A. The copy was given to the script
+with ``--b-lane-netlist`` and stepping A's SPEF and constraints.
 
 2. Throttled stream
 ===================
@@ -47,8 +57,8 @@ takes 515 stream cycles, and each lane receives one every 2,060 cycles,
 issues for 1,024, drains in 37 and waits for the rest. The tile period grows
 from 4,144 to 8,240 cycles, and ``LANE_WAIT`` reads 49,961 of 51,285 volume
 cycles. The window is tiles 1 to 4, 24,720 cycles. The run compares every
-voxel, and it passes on both steppings' RTL and on stepping A's lane
-netlist. It changes no other
+voxel, and it passes on both steppings' RTL, on stepping A's lane netlist
+and on the rewired copy described in section 1. It changes no other
 run, and runs ``workload``, ``idle``, ``stalls``, ``regs``, ``core_reset``,
 ``apb_reset``, ``err_notlast``, ``err_long``, ``err_short``, ``repeat``,
 ``saturate`` and ``worstcase`` of stepping A, and ``gaps``, ``stalls`` and
@@ -64,7 +74,7 @@ Stepping    Model    Edges per lane          Passed
 A           RTL      24,720 of 24,720        100.0%
 A           netlist  24,720 of 24,720        100.0%
 B           RTL      12,744 of 24,720        51.6%
-B           netlist  not run
+B (est.)    netlist  12,744 of 24,720        51.6%
 ==========  =======  ======================  =========
 
 In stepping B each lane's gate passes 1,062 edges in every 2,060-cycle round,
@@ -80,22 +90,30 @@ macros.
 Level       A idle      A load      B idle      B load
 ==========  ==========  ==========  ==========  ==========
 top         not run     not run     not run     not run
-lane x4     19.037      156.002     not run     not run
+lane x4     19.037      156.002     19.034 (e)  156.002 (e)
 accum       1.106       12.731      1.106       12.731
 ==========  ==========  ==========  ==========  ==========
 
-On the throttled stream the four lanes of stepping A draw the following.
+The figures marked (e) come from the rewired copy of stepping A's lane. In
+idle and at full load no lane waits, so the change leaves both as they were.
+
+On the throttled stream the four lanes draw the following.
 
 ==========  ==========  ==========  =============  ==========
 Stepping    Clock       Sequential  Combinational  Total
 ==========  ==========  ==========  =============  ==========
 A           36.195      48.491      67.029         151.714
-B           not run     not run     not run        not run
+B (est.)    23.429      29.202      37.000         89.629
+Saving      12.766      19.289      30.029         62.084
 ==========  ==========  ==========  =============  ==========
 
 Stepping A's lanes draw 97% of their full-load power on a stream at half
 rate, because the open gate keeps the clock tree and the datapath registers
-of the gated stages switching while the lanes wait.
+of the gated stages switching while the lanes wait. Closing the gate while a
+lane waits takes 62.1 mW (40.9%) off the four lanes on this stream, in the
+estimate. The gate then passes 51.6% of the edges, and the lanes' clock power
+falls by 35%, since the ungated part of the tree and the pin registers keep
+running.
 
 4. Checks seen failing
 ======================
@@ -122,9 +140,10 @@ instance, and the run fails whenever OpenSTA does.
 ==========
 
 - Stepping B's lane and top netlists were not available, so stepping B has
-  no idle ratio and the saving of the lane wait gating has no gate-level
-  figure yet. It is shown on the RTL above. ``make idle-power-ab`` takes the
-  stepb databases from their normal build folders when they exist.
+  no idle ratio, and the saving of the lane wait gating rests on the
+  rewired copy of stepping A's lane. The figure of the ECO database is
+  still to be taken. ``make idle-power-ab`` reads the stepb databases from
+  their normal build folders once they exist.
 - Stepping A's top was not available, so stepping A has no idle ratio in
   this run either.
 - The throttled run is not among the sign-off bench runs of
