@@ -308,10 +308,13 @@ says so.
        exactly one cycle after the drain. The power of change 1 must be
        measured on a throttled stream.
      - bench run ``test=gaps`` (lanes wait one cycle each behind a 26-cycle
-       gap and 175 cycles each behind a 200-cycle gap). Open: the power of
-       change 1 on a throttled stream has not been measured. No bench run
-       fails without change 1, so only equivalence shows that the gate
-       closes.
+       gap and 175 cycles each behind a 200-cycle gap), and ``make
+       idle-power-ab`` on bench run ``test=throttled`` (256 cycles of gap
+       ahead of every window), which fails when change 1 is reversed. The
+       stepping-B gate passes 51.6% of each lane's edges there on the RTL,
+       and a copy of stepping A's lane with the new enable saves 62.1 of
+       151.7 mW in four lanes. Open: the same run on the stepping-B lane
+       database.
    * - B1
      - A flag that is also cleared when a volume starts, or by a STATUS read
        whose PWDATA[5] is 1 (the bridge holds PWDATA on reads as well),

@@ -692,6 +692,14 @@ draining tile do raise it. An assertion in the lane checks that the gate is
 open on every edge on which a window starts or a voxel moves through the
 gated stages.
 
+The power of the change is therefore measured on a throttled stream. Bench
+run ``throttled`` plays the workload case with the sample stream held for 256
+cycles ahead of every window, so that each lane waits for about half of
+every 2,060-cycle round. ``make idle-power-ab`` takes the lanes' power of
+both steppings on that run, beside the idle and full-load power of both,
+which the change leaves as they are. The figures are in *Idle power of both
+steppings, and the lane wait gating throttled*.
+
 9.2 Sticky overflow
 -------------------
 
