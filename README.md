@@ -126,6 +126,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make handoff` | both steppings' hand-off views of every level in `build/handoff/A` and `build/handoff/B` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes) with a manifest; fails if a database is missing (`handoff-A` for one stepping) |
 | `make xor-lane`, `make xor-pambiche` | the GDS XOR of a level's stepping B against stepping A; `xor-LEVEL-bad` must fail on a copy with one inverter moved |
 | `make LEVEL-scan-shift`, `LEVEL-spares`, `LEVEL-figures`, `idle-power` | own checks: scan shift through every chain, spare share and reach with the spare-cell map (`LEVEL-spares-b` marks the spares that stepping B took), utilization, skew and SLVT share, idle power |
+| `make idle-power-ab` | idle and full-load power of both steppings in one table, and the lanes' power of both on the throttled bench run, where stepping B's gate closes while a lane waits; fails while a level's database is missing |
 | `python3 scripts/flat_timing.py` | flat timing of the whole hierarchy in sta, both modes, SS and FF |
 | `make xcheck`, `make reset-retime`, `make full-volume` | the four-state reset check, the check that asynchronous reset assertion reaches no data input, and the full-volume run at RTL |
 | `make mutant-r15` | the R15 mutants (`tests/mutants`) on patched copies of the RTL, each of which `test=err_short` or `test=err_notlast` must catch (`runs/pambiche/mutants.rst`) |
