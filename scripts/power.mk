@@ -11,4 +11,4 @@ idle-power:
 # Both steppings in one table, and the lane power of each on the throttled
 # stream, where stepping B's lane gate closes while a lane waits
 idle-power-ab: stepb-rtl
-	python3 scripts/idle_power.py --steppings AB --throttled --out build/idle_power_ab $(IDLE_POWER_ARGS)
+	python3 scripts/idle_power.py --steppings AB --throttled $(IDLE_POWER_ARGS)
