@@ -411,10 +411,13 @@ for stepping in steppings:
             run_pairs.append(("throttled", "throttled"))
         with ThreadPoolExecutor(THREADS) as pool:
             jobs = {}
+            started = {}
             for run_name, source_run in run_pairs:
                 saif, extra = saif_extra(name, source_run, windows[stepping][run_name], scopes)
-                jobs[run_name] = (saif, source_run, pool.submit(simulate, binary, name, source_run, extra, [saif],
-                                                                THROTTLED_SIM_SECONDS))
+                if extra not in started:
+                    started[extra] = pool.submit(simulate, binary, name, source_run, extra, [saif],
+                                                 THROTTLED_SIM_SECONDS)
+                jobs[run_name] = (saif, source_run, started[extra])
             saifs[stepping, level] = {}
             for run_name, (saif, source_run, job) in jobs.items():
                 same_timing(stepping, f"{level} netlist's", source_run, job.result(), reference[stepping][source_run])
