@@ -25,27 +25,45 @@ The windows are those of ``make idle-power``: 2,000 cycles of run ``idle``
 cycles) for full load.
 
 The databases were copied from the clean release build of stepping A at
-commit f3f59fa and from the stepping-B lane ECO, as listed below.
+commit f3f59fa. In that build the top's hold ECO stopped in detailed routing
+(``[ERROR DRT-1231] Pin u_tile_seq.params\[45\]$_DFFE_PP_/SE does not have
+access point``), so the top was measured on its routed database before the
+hold ECO (the base variant). Stepping B's lane ECO had no finished database
+in time, and stepping B's top had not been built. The inputs are listed
+below.
 
-=======  ========  ===================================  ===========================
-Level    Stepping  Database                             Status
-=======  ========  ===================================  ===========================
-accum    A and B   ``accum/vt``, 6_final                measured
-lane     A         ``lane/vt``, 6_final                 measured
-lane     B         ``lane/stepb``, 6_final              not available in time
-lane     B (est.)  ``lane/vt`` with the enable rewired  measured, estimate
-top      A         ``pambiche/eco``, 6_final            not available in time
-top      B         ``pambiche/stepb``, 6_final          not built
-=======  ========  ===================================  ===========================
+=======  ========  ==========================================  ============
+Level    Stepping  Netlist                                     Figures
+=======  ========  ==========================================  ============
+top      A         ``pambiche/base``, before the hold ECO      measured
+top      B         the same netlist in stepping B's bench      estimate
+lane     A         ``lane/vt``, final                          measured
+lane     B         ``lane/vt`` with the enable rewired         estimate
+accum    A and B   ``accum/vt``, final                         measured
+=======  ========  ==========================================  ============
 
-Because stepping B's lane database was not finished, its change was also
-estimated on a copy of stepping A's lane netlist, made outside the project's
-scripts. In that copy the clock gate's enable pin is driven by the five gates
-of the specification (section 9.3), from the QN outputs of ``next_half``,
-``ready[1:0]`` and ``window_wait`` and the stepping-A ``gate_enable`` net. The
-five cells are LVT like the spares, unplaced and without parasitics, and every
-other net keeps the SPEF of stepping A. The copy was given to the script
-with ``--b-lane-netlist`` and stepping A's SPEF and constraints.
+Stepping B's lane change was estimated on a copy of stepping A's lane
+netlist, made outside the project's scripts. In that copy the clock gate's
+enable pin is driven by the five gates of the specification (section 9.3),
+from the QN outputs of ``next_half``, ``ready[1:0]`` and ``window_wait`` and
+the stepping-A ``gate_enable`` net. The five cells are LVT like the spares,
+unplaced and without parasitics, and every other net keeps the SPEF of
+stepping A. Stepping B's top change (section 9.2) only acts on an overflow,
+and neither the idle nor the workload run has one, so stepping A's top
+netlist stands in for it.
+
+The final run, at commit 861724d under ``nice -n 10``, was::
+
+    T=build/pambiche/results/asap7/pambiche/base/6_final
+    L=build/lane/results/asap7/lane/vt/6_final
+    python3 scripts/idle_power.py --steppings AB --throttled \
+      --top-netlist $T.v --top-spef $T.spef --top-sdc $T.sdc \
+      --b-top-netlist $T.v --b-top-spef $T.spef --b-top-sdc $T.sdc \
+      --b-lane-netlist build/lane/results/asap7/lane/estimate/lane_b.v \
+      --b-lane-spef $L.spef --b-lane-sdc $L.sdc
+
+It ended in ``PASS  idle_power``, and every level had 100% of its pins
+annotated in every run.
 
 2. Throttled stream
 ===================
@@ -58,15 +76,17 @@ issues for 1,024, drains in 37 and waits for the rest. The tile period grows
 from 4,144 to 8,240 cycles, and ``LANE_WAIT`` reads 49,961 of 51,285 volume
 cycles. The window is tiles 1 to 4, 24,720 cycles. The run compares every
 voxel, and it passes on both steppings' RTL, on stepping A's lane netlist
-and on the rewired copy described in section 1. It changes no other
-run, and runs ``workload``, ``idle``, ``stalls``, ``regs``, ``core_reset``,
-``apb_reset``, ``err_notlast``, ``err_long``, ``err_short``, ``repeat``,
-``saturate`` and ``worstcase`` of stepping A, and ``gaps``, ``stalls`` and
-``saturate`` of stepping B, pass on the changed bench.
+and on the rewired copy. It changes no other run, and runs ``workload``,
+``idle``, ``stalls``, ``regs``, ``core_reset``, ``apb_reset``,
+``err_notlast``, ``err_long``, ``err_short``, ``repeat``, ``saturate`` and
+``worstcase`` of stepping A, and ``gaps``, ``stalls`` and ``saturate`` of
+stepping B, pass on the changed bench. Run ``workload`` still projects
+2,123,828 cycles for a full volume.
 
 Each lane's clock gate is found in the SAIF as the one instance under the
 lane with a ``GCLK`` pin, and its toggle count gives the edges that it let
-through. The counts per lane are given below.
+through. The counts per lane are given below. All four lanes had the same
+count.
 
 ==========  =======  ======================  =========
 Stepping    Model    Edges per lane          Passed
@@ -84,18 +104,22 @@ which are the 1,024 issue cycles, the 37 of the drain and the start edge.
 ==========
 
 The table below gives the standard-cell power of each level in mW, without
-macros.
+macros, against the specification's limit of 15%.
 
 ==========  ==========  ==========  ==========  ==========
 Level       A idle      A load      B idle      B load
 ==========  ==========  ==========  ==========  ==========
-top         not run     not run     not run     not run
+top         4.007       9.644       4.007 (e)   9.644 (e)
 lane x4     19.037      156.002     19.034 (e)  156.002 (e)
 accum       1.106       12.731      1.106       12.731
+total       24.150      178.377     24.147 (e)  178.377 (e)
+ratio                   13.5%                   13.5% (e)
 ==========  ==========  ==========  ==========  ==========
 
-The figures marked (e) come from the rewired copy of stepping A's lane. In
-idle and at full load no lane waits, so the change leaves both as they were.
+Figures marked (e) rest on the stand-ins of section 1. No lane waits in the
+idle or the workload window, so the lane change leaves both as they were.
+Stepping A's ratio is the 13.5% that top route 7's hold ECO gave (24.16 of
+178.41 mW) when the whole netlist ran in one simulation.
 
 On the throttled stream the four lanes draw the following.
 
@@ -127,9 +151,10 @@ run once with the lane change reversed in ``build/stepb`` (``patch -R`` of
     FAIL  idle_power: stepping B's lane gate passed as many edges as stepping A's on the throttled stream (RTL)
 
 A level whose database is missing is reported and fails the run, after every
-level that could run has been measured::
+level that could run has been measured. ``make idle-power`` still stops at
+once when a stepping-A database is missing::
 
-    FAIL  idle_power: stepping B lane: build/lane/results/asap7/lane/stepb/6_final.v does not exist
+    FAIL  idle_power: stepping A top: build/pambiche/results/asap7/pambiche/eco/6_final.v does not exist
 
 The first power runs of a partition inside the RTL stopped with OpenSTA's
 ``Error: 169 ... saif line 11``, because the RTL package comes out of the
@@ -139,13 +164,13 @@ instance, and the run fails whenever OpenSTA does.
 5. Not run
 ==========
 
-- Stepping B's lane and top netlists were not available, so stepping B has
-  no idle ratio, and the saving of the lane wait gating rests on the
-  rewired copy of stepping A's lane. The figure of the ECO database is
-  still to be taken. ``make idle-power-ab`` reads the stepb databases from
-  their normal build folders once they exist.
-- Stepping A's top was not available, so stepping A has no idle ratio in
-  this run either.
+- Stepping B's lane and top databases were not available, so stepping B's
+  figures rest on the stand-ins of section 1. The run must be repeated on
+  ``lane/stepb`` and ``pambiche/stepb``, which ``make idle-power-ab`` reads
+  from their normal build folders once they exist.
+- Stepping A's top was measured before its hold ECO, because the ECO of
+  this build did not finish. ``make idle-power`` on the final top database
+  is still to be run.
 - The throttled run is not among the sign-off bench runs of
   ``design.json``, and the changed bench was not run with the sign-off's own
   bench build.
