@@ -151,10 +151,18 @@ run once with the lane change reversed in ``build/stepb`` (``patch -R`` of
     FAIL  idle_power: stepping B's lane gate passed as many edges as stepping A's on the throttled stream (RTL)
 
 A level whose database is missing is reported and fails the run, after every
-level that could run has been measured. ``make idle-power`` still stops at
-once when a stepping-A database is missing::
+level that could run has been measured. ``make idle-power-ab`` itself, run at
+commit ab09333 on the normal build folders, measured the accumulation
+partition, stepping A's lanes and both steppings' RTL, and then ended as
+follows::
 
     FAIL  idle_power: stepping A top: build/pambiche/results/asap7/pambiche/eco/6_final.v does not exist
+    FAIL  idle_power: stepping B top: build/pambiche/results/asap7/pambiche/stepb/6_final.v does not exist
+    FAIL  idle_power: stepping B lane: build/lane/results/asap7/lane/stepb/6_final.v does not exist
+    make: *** [scripts/power.mk:14: idle-power-ab] Error 1
+
+``make idle-power`` still stops at once when a stepping-A database is
+missing, with the first of these lines.
 
 The first power runs of a partition inside the RTL stopped with OpenSTA's
 ``Error: 169 ... saif line 11``, because the RTL package comes out of the
