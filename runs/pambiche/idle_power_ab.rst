@@ -153,8 +153,9 @@ run once with the lane change reversed in ``build/stepb`` (``patch -R`` of
 A level whose database is missing is reported and fails the run, after every
 level that could run has been measured. ``make idle-power-ab`` itself, run at
 commit ab09333 on the normal build folders, measured the accumulation
-partition, stepping A's lanes and both steppings' RTL, and then ended as
-follows::
+partition, stepping A's lanes and both steppings' RTL, and then ended with
+one FAIL line for each of the nine missing files (netlist, SPEF and
+constraints of three databases), the netlists' lines being::
 
     FAIL  idle_power: stepping A top: build/pambiche/results/asap7/pambiche/eco/6_final.v does not exist
     FAIL  idle_power: stepping B top: build/pambiche/results/asap7/pambiche/stepb/6_final.v does not exist
