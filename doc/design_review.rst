@@ -311,10 +311,9 @@ says so.
        gap and 175 cycles each behind a 200-cycle gap), and ``make
        idle-power-ab`` on bench run ``test=throttled`` (256 cycles of gap
        ahead of every window), which fails when change 1 is reversed. The
-       stepping-B gate passes 51.6% of each lane's edges there on the RTL,
-       and a copy of stepping A's lane with the new enable saves 62.1 of
-       151.7 mW in four lanes. Open: the same run on the stepping-B lane
-       database.
+       stepping-B gate passes 51.6% of each lane's edges there, on the RTL
+       and on the lane ECO database, which saves 62.1 of 151.7 mW in four
+       lanes. Open: the stepping-B top, for which stepping A's stands in.
    * - B1
      - A flag that is also cleared when a volume starts, or by a STATUS read
        whose PWDATA[5] is 1 (the bridge holds PWDATA on reads as well),

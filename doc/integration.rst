@@ -256,8 +256,8 @@ block's port registers. A chip flow without it must replace
 
 - Stepping B's databases are not built yet, so its XOR, spare-cell map,
   hand-off, sign-off and idle power have not run, and the gate count of
-  each change is still to be recorded. Stepping B's idle power and the
-  saving of the lane wait gating were estimated on stepping A's netlists
+  each change is still to be recorded. Stepping B's idle power was taken
+  on its lane ECO database with stepping A's top in place of its own
   (*Idle power of both steppings, and the lane wait gating throttled*). The hand-off rules were run once on
   links to stepping A's databases (*Hand-off views of stepping A*, section
   4). The XOR fails on a copy with one cell moved (*GDS XOR check, stepping

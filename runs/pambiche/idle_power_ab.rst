@@ -25,45 +25,44 @@ The windows are those of ``make idle-power``: 2,000 cycles of run ``idle``
 cycles) for full load.
 
 The databases were copied from the clean release build of stepping A at
-commit f3f59fa. In that build the top's hold ECO stopped in detailed routing
-(``[ERROR DRT-1231] Pin u_tile_seq.params\[45\]$_DFFE_PP_/SE does not have
-access point``), so the top was measured on its routed database before the
-hold ECO (the base variant). Stepping B's lane ECO had no finished database
-in time, and stepping B's top had not been built. The inputs are listed
-below.
+commit f3f59fa and from stepping B's lane ECO database (``lane/stepb``, made
+on that build's lane). Stepping B's top had not been built. Two runs were
+made, listed below with their netlists.
 
-=======  ========  ==========================================  ============
-Level    Stepping  Netlist                                     Figures
-=======  ========  ==========================================  ============
-top      A         ``pambiche/base``, before the hold ECO      measured
-top      B         the same netlist in stepping B's bench      estimate
-lane     A         ``lane/vt``, final                          measured
-lane     B         ``lane/vt`` with the enable rewired         estimate
-accum    A and B   ``accum/vt``, final                         measured
-=======  ========  ==========================================  ============
+=======  ========  ==============================================  =========  =========
+Level    Stepping  Netlist                                         Run 1      Run 2
+=======  ========  ==============================================  =========  =========
+top      A         ``pambiche/base``, before the hold ECO          measured
+top      A         ``pambiche/eco``, final                                    measured
+top      B         stepping A's top in stepping B's bench          estimate   estimate
+lane     A         ``lane/vt``, final                              measured   measured
+lane     B         ``lane/vt`` with the enable rewired             estimate
+lane     B         ``lane/stepb``, ECO database                               measured
+accum    A and B   ``accum/vt``, final                             measured   measured
+=======  ========  ==============================================  =========  =========
 
-Stepping B's lane change was estimated on a copy of stepping A's lane
-netlist, made outside the project's scripts. In that copy the clock gate's
-enable pin is driven by the five gates of the specification (section 9.3),
-from the QN outputs of ``next_half``, ``ready[1:0]`` and ``window_wait`` and
-the stepping-A ``gate_enable`` net. The five cells are LVT like the spares,
-unplaced and without parasitics, and every other net keeps the SPEF of
-stepping A. Stepping B's top change (section 9.2) only acts on an overflow,
-and neither the idle nor the workload run has one, so stepping A's top
-netlist stands in for it.
+Run 1 was made while the release build's hold ECO of the top had stopped in
+detailed routing (``[ERROR DRT-1231] Pin u_tile_seq.params\[45\]$_DFFE_PP_/SE
+does not have access point``) and stepping B's lane ECO was not finished. Its
+stepping-B lane was a copy of stepping A's lane netlist, made outside the
+project's scripts, in which the clock gate's enable pin is driven by the five
+gates of the specification (section 9.3), unplaced and without parasitics,
+from the same taps as the ECO. Run 2 read the final top after the hold ECO
+had been run again, and stepping B's lane ECO database, in which the clock
+gate's enable is ``stepb_gate_enable`` from five spare cells. In both runs
+stepping A's top stands in for stepping B's. Stepping B's top change (section
+9.2) acts only on an overflow, and neither the idle nor the workload run has
+one.
 
-The final run, at commit 861724d under ``nice -n 10``, was::
+Run 2, at commit 62a0cfe under ``nice -n 10``, was::
 
-    T=build/pambiche/results/asap7/pambiche/base/6_final
-    L=build/lane/results/asap7/lane/vt/6_final
-    python3 scripts/idle_power.py --steppings AB --throttled \
-      --top-netlist $T.v --top-spef $T.spef --top-sdc $T.sdc \
-      --b-top-netlist $T.v --b-top-spef $T.spef --b-top-sdc $T.sdc \
-      --b-lane-netlist build/lane/results/asap7/lane/estimate/lane_b.v \
-      --b-lane-spef $L.spef --b-lane-sdc $L.sdc
+    T=build/pambiche/results/asap7/pambiche/eco/6_final
+    make idle-power-ab IDLE_POWER_ARGS="--b-top-netlist $T.v --b-top-spef $T.spef --b-top-sdc $T.sdc"
 
-It ended in ``PASS  idle_power``, and every level had 100% of its pins
-annotated in every run.
+Run 1, at commit 861724d, gave the stand-ins with ``--top-netlist``,
+``--b-top-netlist`` and ``--b-lane-netlist`` (with stepping A's lane SPEF and
+constraints). Both runs ended in ``PASS  idle_power``, with 100% of every
+level's pins annotated in every run.
 
 2. Throttled stream
 ===================
@@ -75,8 +74,8 @@ takes 515 stream cycles, and each lane receives one every 2,060 cycles,
 issues for 1,024, drains in 37 and waits for the rest. The tile period grows
 from 4,144 to 8,240 cycles, and ``LANE_WAIT`` reads 49,961 of 51,285 volume
 cycles. The window is tiles 1 to 4, 24,720 cycles. The run compares every
-voxel, and it passes on both steppings' RTL, on stepping A's lane netlist
-and on the rewired copy. It changes no other run, and runs ``workload``,
+voxel, and it passes on both steppings' RTL and lane netlists and on the
+rewired copy. It changes no other run, and runs ``workload``,
 ``idle``, ``stalls``, ``regs``, ``core_reset``, ``apb_reset``,
 ``err_notlast``, ``err_long``, ``err_short``, ``repeat``, ``saturate`` and
 ``worstcase`` of stepping A, and ``gaps``, ``stalls`` and ``saturate`` of
@@ -94,7 +93,7 @@ Stepping    Model    Edges per lane          Passed
 A           RTL      24,720 of 24,720        100.0%
 A           netlist  24,720 of 24,720        100.0%
 B           RTL      12,744 of 24,720        51.6%
-B (est.)    netlist  12,744 of 24,720        51.6%
+B           netlist  12,744 of 24,720        51.6%
 ==========  =======  ======================  =========
 
 In stepping B each lane's gate passes 1,062 edges in every 2,060-cycle round,
@@ -103,41 +102,44 @@ which are the 1,024 issue cycles, the 37 of the drain and the start edge.
 3. Results
 ==========
 
-The table below gives the standard-cell power of each level in mW, without
-macros, against the specification's limit of 15%.
+The table below gives the standard-cell power of each level in mW from run 2,
+without macros, against the specification's limit of 15%.
 
 ==========  ==========  ==========  ==========  ==========
 Level       A idle      A load      B idle      B load
 ==========  ==========  ==========  ==========  ==========
-top         4.007       9.644       4.007 (e)   9.644 (e)
-lane x4     19.037      156.002     19.034 (e)  156.002 (e)
+top         4.006       9.639       4.006 (e)   9.639 (e)
+lane x4     19.037      156.002     19.035      156.004
 accum       1.106       12.731      1.106       12.731
-total       24.150      178.377     24.147 (e)  178.377 (e)
+total       24.149      178.373     24.147 (e)  178.375 (e)
 ratio                   13.5%                   13.5% (e)
 ==========  ==========  ==========  ==========  ==========
 
-Figures marked (e) rest on the stand-ins of section 1. No lane waits in the
-idle or the workload window, so the lane change leaves both as they were.
-Stepping A's ratio is the 13.5% that top route 7's hold ECO gave (24.16 of
-178.41 mW) when the whole netlist ran in one simulation.
+Figures marked (e) rest on stepping A's top. No lane waits in the idle or the
+workload window, so the lane change leaves both as they were. Stepping A's
+ratio is the 13.5% that top route 7's hold ECO gave (24.16 of 178.41 mW)
+when the whole netlist ran in one simulation. Run 1 gave 24.150 of
+178.377 mW for stepping A with the top before its hold ECO.
 
-On the throttled stream the four lanes draw the following.
+On the throttled stream the four lanes draw the following. The last row is
+run 1's rewired copy of stepping A's lane.
 
-==========  ==========  ==========  =============  ==========
-Stepping    Clock       Sequential  Combinational  Total
-==========  ==========  ==========  =============  ==========
-A           36.195      48.491      67.029         151.714
-B (est.)    23.429      29.202      37.000         89.629
-Saving      12.766      19.289      30.029         62.084
-==========  ==========  ==========  =============  ==========
+================  ==========  ==========  =============  ==========
+Stepping          Clock       Sequential  Combinational  Total
+================  ==========  ==========  =============  ==========
+A                 36.195      48.491      67.029         151.714
+B                 23.429      29.202      37.000         89.631
+Saving            12.766      19.289      30.029         62.083
+B, rewired (e)    23.429      29.202      37.000         89.629
+================  ==========  ==========  =============  ==========
 
 Stepping A's lanes draw 97% of their full-load power on a stream at half
 rate, because the open gate keeps the clock tree and the datapath registers
-of the gated stages switching while the lanes wait. Closing the gate while a
-lane waits takes 62.1 mW (40.9%) off the four lanes on this stream, in the
-estimate. The gate then passes 51.6% of the edges, and the lanes' clock power
-falls by 35%, since the ungated part of the tree and the pin registers keep
-running.
+of the gated stages switching while the lanes wait. Stepping B's lane wait
+gating takes 62.1 mW (40.9%) off the four lanes on this stream. The gate
+then passes 51.6% of the edges, and the lanes' clock power falls by 35%,
+since the ungated part of the tree and the pin registers keep running. The
+ECO database and the rewired copy differ by 2 uW in the four lanes.
 
 4. Checks seen failing
 ======================
@@ -173,13 +175,12 @@ instance, and the run fails whenever OpenSTA does.
 5. Not run
 ==========
 
-- Stepping B's lane and top databases were not available, so stepping B's
-  figures rest on the stand-ins of section 1. The run must be repeated on
-  ``lane/stepb`` and ``pambiche/stepb``, which ``make idle-power-ab`` reads
-  from their normal build folders once they exist.
-- Stepping A's top was measured before its hold ECO, because the ECO of
-  this build did not finish. ``make idle-power`` on the final top database
-  is still to be run.
+- Stepping B's top was not built, so stepping B's idle ratio rests on
+  stepping A's top. The run must be repeated on ``pambiche/stepb``, which
+  ``make idle-power-ab`` reads from its normal build folder once it exists.
+  Its lane figures come from the ECO database and need no stand-in.
+- Stepping B's lane ECO database was measured as it stood when copied. Its
+  sign-off and equivalence are not part of this record.
 - The throttled run is not among the sign-off bench runs of
   ``design.json``, and the changed bench was not run with the sign-off's own
   bench build.
