@@ -47,8 +47,9 @@ does not have access point``) and stepping B's lane ECO was not finished. Its
 stepping-B lane was a copy of stepping A's lane netlist, made outside the
 project's scripts, in which the clock gate's enable pin is driven by the five
 gates of the specification (section 9.3), unplaced and without parasitics,
-from the same taps as the ECO. Run 2 read the final top after the hold ECO
-had been run again, and stepping B's lane ECO database, in which the clock
+from the same taps as the ECO. Run 2 read the top's final database, which
+the release build wrote to the eco variant later, and stepping B's lane ECO
+database, in which the clock
 gate's enable is ``stepb_gate_enable`` from five spare cells. In both runs
 stepping A's top stands in for stepping B's. Stepping B's top change (section
 9.2) acts only on an overflow, and neither the idle nor the workload run has
