@@ -244,3 +244,4 @@ include scripts/figures.mk
 include scripts/scan.mk
 include scripts/power.mk
 include scripts/stepb.mk
+include scripts/stepb_flow.mk

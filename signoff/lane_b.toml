@@ -7,13 +7,21 @@ design  = "designs/lane_b.json"
 
 # The ECO script on the lane's final stepping-A database writes this variant.
 [vars]
-run = "build/lane/results/asap7/lane/stepb"
+run   = "build/lane/results/asap7/lane/stepb"
+start = "build/lane/results/asap7/lane/vt"
 
 # Equivalence compares the final netlist with a synthesis of the patched RTL.
 [files]
 synth = "$run/1_2_yosys.v"
 odb   = "$run/6_final.odb"
 gds   = "$run/6_final.gds"
+
+# A metal-only change on spare cells: every stepping-A cell, fill and tap
+# stays in its place, and the partition keeps its ports, pin shapes and
+# order, outline and clock tree.
+[frozen]
+start = "$start/6_final.odb"
+keep  = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -21,6 +21,13 @@ synth = "$top/1_2_yosys.v"
 odb   = "$top/6_final.odb"
 gds   = "$top/6_final.gds"
 
+# A metal-only change on spare cells against the final stepping-A top (the
+# hold ECO, flow/final.txt): every cell, fill and tap stays in its place, and
+# the top keeps its ports, pin shapes and order, outline and clock tree.
+[frozen]
+start = "build/pambiche/results/asap7/pambiche/eco/6_final.odb"
+keep  = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
