@@ -135,13 +135,27 @@ $(LEVELS:%=%-targets): %-targets:
 # final stage then writes the reports, netlist, SPEF and GDS
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 5
+
+# The accumulation partition's ECO reads its constraints again on the routed
+# parasitics, so that its port budgets count from the final tree's mean clock
+# arrival as at sign-off. Route 5's first ECO kept the flow's reference
+# register, which left its contribution inputs at +2.5 ps in the flow and
+# -6.8 ps at sign-off. The lane's ECO, signed off before, keeps the flow's.
+ECO_SDC_accum := $(ROOT)/constraints/accum_flow.sdc
+
+# The accumulation partition's ECO routes every net again, which cost its
+# contribution inputs 7 ps against the repair's estimate (ECO 6 of route 5:
+# +5.2 ps repaired, -2.2 ps at sign-off). A margin of 15 ps (ECO 7) sized up
+# 12 cells, which legalisation moved up to 12 um along the west strip, and
+# left -98 ps, so the margin stays at 5 ps and the nearest inputs take SLVT
+# drivers afterwards (make accum-vt, flow/accum/vt_swap_pins.txt).
 $(LEVELS:%=%-eco): %-eco:
 	mkdir -p build/$*/results/asap7/$*/eco
 	for suffix in odb sdc spef; do \
 	  cp build/$*/results/asap7/$*/base/6_final.$$suffix build/$*/results/asap7/$*/eco/6_0_routed.$$suffix; \
 	done
 	$(call orfs_variant,$*,eco) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SLEW_PINS=$(wildcard $(ROOT)/flow/$*/eco_slew_pins.txt) \
+	  ECO_SLEW_PINS=$(wildcard $(ROOT)/flow/$*/eco_slew_pins.txt) ECO_SDC=$(ECO_SDC_$*) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call orfs_variant,$*,eco) do-finish do-gds
 
@@ -173,7 +187,8 @@ pambiche-final pambiche-gds: export ADDITIONAL_GDS = $(PARTITION_GDS)
 # The top's hold ECO on its routed database, in the flow's eco variant
 # (flow/eco/eco.tcl): the constraints are read again on the routed parasitics,
 # so that the port budgets count from the final tree's mean clock arrival as
-# at sign-off, hold alone is repaired to TOP_ECO_HOLD_MARGIN ps, and only the
+# at sign-off, the nets of the pins in flow/pambiche/eco_slew_pins.txt take a
+# buffer, hold alone is repaired to TOP_ECO_HOLD_MARGIN ps, and only the
 # nets that changed are routed again; the flow's final stage then writes the
 # variant's reports, netlist, SPEF and GDS. Top route 6's sign-off missed hold
 # on scan inputs by up to 36.7 ps at SS, where the flow's own report read 6.7.
@@ -197,6 +212,7 @@ pambiche-eco:
 	  cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO)/6_0_routed.$$suffix; \
 	done
 	$(top_orfs_eco) ECO_SDC=$(ROOT)/constraints/pambiche_flow.sdc ECO_REPAIR=hold ECO_REROUTE=changed \
+	  ECO_SLEW_PINS=$(ROOT)/flow/pambiche/eco_slew_pins.txt \
 	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(top_orfs_eco) do-finish do-gds
@@ -243,5 +259,7 @@ include scripts/checks.mk
 include scripts/figures.mk
 include scripts/scan.mk
 include scripts/power.mk
+include scripts/xor.mk
+include flow/handoff.mk
 include scripts/stepb.mk
 include scripts/stepb_flow.mk

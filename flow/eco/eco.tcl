@@ -8,7 +8,7 @@
 # are routed again. The result is the variant's 5_route.odb, from which the
 # flow's own final stage writes the reports, netlist, SPEF and GDS.
 #
-# Options, each off unless set (the partitions' ECOs use none of them):
+# Options, each off unless set (the lane's ECO uses none of them):
 #   ECO_SDC      constraints read again once the parasitics are in, with the
 #                tree marked built, so that each port budget takes a new
 #                reference register at the final tree's mean clock arrival,
@@ -33,8 +33,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # Top route 6: the reference registers that the flow chose after the tree
-# ended 30 ps after the final tree's mean arrival at SS (buffers that repair
-# added on clock nets later), so sign-off, which reads the constraints again,
+# ended 30 ps after the final tree's mean arrival at SS (the port balance
+# moved leaves later), so sign-off, which reads the constraints again,
 # found hold misses on the scan inputs that the flow's final report had not
 # (-36.7 ps against -6.7 ps).
 if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
@@ -86,9 +86,7 @@ set slew_limit  320.0
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set slew_bound  [expr {$slew_limit * (100 - $slew_margin) / 100.0}]
 set split_nets [dict create]
-if {$eco_repair eq "hold"} {
-  utl::info FLW 971 "ECO: hold repair alone; no slew splits."
-} elseif {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
+if {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
   # Pins that sign-off found over the limit, one a line
   set stream [open $::env(ECO_SLEW_PINS)]
   foreach line [split [read $stream] "\n"] {
@@ -102,6 +100,8 @@ if {$eco_repair eq "hold"} {
     dict set split_nets [[$iterm getNet] getName] 1
   }
   close $stream
+} elseif {$eco_repair eq "hold"} {
+  utl::info FLW 971 "ECO: hold repair alone; no slew splits beyond listed pins."
 } else {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
@@ -116,10 +116,9 @@ if {$eco_repair eq "hold"} {
     }
   }
 }
-if {$eco_repair eq "hold"} {
-} elseif {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
+if {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS) ne ""} {
   utl::info FLW 962 "ECO: [dict size $split_nets] nets hold the pins of $::env(ECO_SLEW_PINS)."
-} else {
+} elseif {$eco_repair ne "hold"} {
   utl::info FLW 962 "ECO: [dict size $split_nets] nets with loads above [format %.0f $slew_bound] ps on the routed parasitics."
 }
 
@@ -138,6 +137,13 @@ foreach name [dict keys $split_nets] {
       lappend loads [list [$iterm getName] $x $y]
     } elseif {[$iterm isOutputSignal]} {
       set driver [list $x $y]
+    }
+  }
+  # A net driven by an input port counts from the port's pin
+  foreach bterm [$net getBTerms] {
+    if {$driver eq "" && [$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
   if {$driver eq "" || ![llength $loads]} {
