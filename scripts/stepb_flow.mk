@@ -21,7 +21,7 @@ stepb_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                NUM_CORES=$(STEPB_CORES) \
                DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: lane-stepb-synth lane-stepb lane-stepb-wires pambiche-stepb-synth pambiche-stepb pambiche-views-b \
+.PHONY: lane-stepb-synth lane-stepb lane-stepb-eco lane-stepb-check pambiche-stepb-synth pambiche-stepb pambiche-views-b \
         pambiche-stepb-wires
 
 # ----------------------------------------------------------------------------
@@ -37,19 +37,46 @@ lane-stepb-synth: stepb-rtl
 	  VERILOG_FILES="$(STEPB_RTL)/pambiche_pkg.sv $$(echo $(STEPB_RTL)/common/*.sv $(STEPB_RTL)/lane/*.sv)" \
 	  $(LANE_STEPB)/1_2_yosys.v
 
+# The ECO runs in four sessions on copies of stepping A's final database: the
+# spare wiring, the changed nets cut back to their pin vias, their route in a
+# scratch design that holds every other wire, and the splice of that route.
+# It runs again only when the content of its inputs changes.
+LANE_ECO_INPUTS := $(LANE_A)/6_final.odb $(LANE_A)/6_final.sdc flow/eco/spares.tcl flow/eco/stepb_lane.tcl \
+                   flow/eco/stepb_pin_vias.py flow/eco/stepb_route.py flow/eco/stepb_splice.py flow/eco/wire_paths.py \
+                   flow/lane/config.mk flow/common/common.mk
+LANE_ECO_STAMP  := $(ROOT)/build/lane/stamps/stepb.sha256
+LANE_REPORTS_B  := $(ROOT)/build/lane/reports/asap7/lane/stepb
+
 lane-stepb:
+	@mkdir -p $(dir $(LANE_ECO_STAMP))
+	@digest=$$(sha256sum $(LANE_ECO_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -f $(LANE_STEPB)/6_final.gds ] && [ "$$digest" = "$$(cat $(LANE_ECO_STAMP) 2>/dev/null)" ]; then \
+	  echo "lane-stepb: inputs unchanged, $(LANE_STEPB)/6_final.* kept"; \
+	else \
+	  rm -f $(LANE_ECO_STAMP) && $(MAKE) --no-print-directory lane-stepb-eco && echo $$digest > $(LANE_ECO_STAMP); \
+	fi
+	$(MAKE) --no-print-directory lane-stepb-check
+
+lane-stepb-eco:
 	mkdir -p $(LANE_STEPB)
 	rm -f $(LANE_STEPB)/5_* $(LANE_STEPB)/6_*
 	for suffix in odb sdc; do \
 	  cp $(LANE_A)/6_final.$$suffix $(LANE_STEPB)/6_0_routed.$$suffix; \
 	done
-	$(call stepb_orfs,lane) run RUN_SCRIPT=$(ROOT)/flow/eco/stepb_lane.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call stepb_orfs,lane) run RUN_SCRIPT=$(ROOT)/flow/eco/stepb_lane.tcl RUN_LOG_NAME_STEM=6_0_eco_edit
+	$(call stepb_orfs,lane) run RUN_SCRIPT=$(ROOT)/flow/eco/stepb_pin_vias.py RUN_LOG_NAME_STEM=6_0_eco_cut
+	$(call stepb_orfs,lane) run RUN_SCRIPT=$(ROOT)/flow/eco/stepb_route.py RUN_LOG_NAME_STEM=6_0_eco_route
+	$(call stepb_orfs,lane) run RUN_SCRIPT=$(ROOT)/flow/eco/stepb_splice.py RUN_LOG_NAME_STEM=6_0_eco_splice
 	$(call stepb_orfs,lane) do-finish do-gds
-	$(MAKE) --no-print-directory lane-stepb-wires
 
-lane-stepb-wires:
+# Every unchanged net keeps its wires, and every changed net is joined and
+# keeps the clock nets' spacing rule
+lane-stepb-check:
+	mkdir -p $(LANE_REPORTS_B)
 	openroad -python -exit scripts/compare_wires.py --before $(LANE_A)/6_final.odb \
-	  --after $(LANE_STEPB)/6_final.odb --report $(ROOT)/build/lane/reports/asap7/lane/stepb/wires.txt
+	  --after $(LANE_STEPB)/6_final.odb --report $(LANE_REPORTS_B)/wires.txt
+	openroad -python -exit scripts/check_changed_nets.py --before $(LANE_A)/6_final.odb \
+	  --after $(LANE_STEPB)/6_final.odb --report $(LANE_REPORTS_B)/changed_nets.txt
 
 # ----------------------------------------------------------------------------
 # Stepping-B views for the top

@@ -205,69 +205,6 @@ proc eco_register_n {name} {
 }
 
 # ----------------------------------------------------------------------------
-# Wire type
-# ----------------------------------------------------------------------------
-
-# The router never rips up a net whose wire is FIXED. A net's wire is encoded
-# again, path by path, with the given type and nothing else changed; the
-# router's wires hold only these opcodes.
-set ::eco_decoder [odb::dbWireDecoder]
-set ::eco_encoder [odb::dbWireEncoder]
-
-proc eco_wire_type {net type} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return
-  }
-  set decoder $::eco_decoder
-  set steps {}
-  $decoder begin $wire
-  while {[set op [$decoder next]] != 12} {
-    switch $op {
-      0 {
-        set rule ""
-        if {[$decoder peek] == 11} {
-          $decoder next
-          set rule [$decoder getRule]
-        }
-        lappend steps [list path [$decoder getLayer] $rule]
-      }
-      4 { lappend steps [list point {*}[$decoder getPoint]] }
-      5 { lappend steps [list point_ext {*}[$decoder getPoint_ext]] }
-      7 { lappend steps [list via [$decoder getTechVia]] }
-      8 {
-        # The decoder gives a patch's offsets only by reference, which Tcl
-        # cannot take; they are the four data words from the opcode on.
-        set index [$decoder getJunctionId]
-        lappend steps [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
-      }
-      default {
-        utl::error FLW 989 "ECO: wire of [$net getName] holds opcode $op, which is not encoded again."
-      }
-    }
-  }
-  set encoder $::eco_encoder
-  $encoder begin $wire
-  foreach step $steps {
-    switch [lindex $step 0] {
-      path {
-        lassign $step - layer rule
-        if {$rule eq ""} {
-          $encoder newPath $layer $type
-        } else {
-          $encoder newPath $layer $type $rule
-        }
-      }
-      point     { $encoder addPoint {*}[lrange $step 1 2] }
-      point_ext { $encoder addPoint {*}[lrange $step 1 3] }
-      via       { $encoder addTechVia [lindex $step 1] }
-      rect      { $encoder addRect {*}[lrange $step 1 4] }
-    }
-  }
-  $encoder end
-}
-
-# ----------------------------------------------------------------------------
 # Checks around the edit
 # ----------------------------------------------------------------------------
 
@@ -346,4 +283,18 @@ proc eco_changed_nets {} {
     lappend changed $net
   }
   return $changed
+}
+
+# The edited database and its changed nets, for the route of those nets alone
+proc eco_save {limit} {
+  eco_count $limit
+  eco_check_cells
+  set changed [eco_changed_nets]
+  set stream [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+  foreach net $changed {
+    puts $stream [$net getName]
+  }
+  close $stream
+  utl::info FLW 950 "ECO: [llength $changed] changed nets: [lmap net $changed {$net getName}]"
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_edit.odb
 }
