@@ -22,7 +22,7 @@ stepb_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: lane-stepb-synth lane-stepb lane-stepb-eco lane-stepb-check pambiche-stepb-synth pambiche-stepb pambiche-views-b \
-        pambiche-stepb-wires
+        pambiche-stepb-check
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -122,11 +122,16 @@ pambiche-stepb: pambiche-views-b
 	for suffix in odb sdc; do \
 	  cp $(TOP_A)/6_final.$$suffix $(TOP_STEPB)/6_0_routed.$$suffix; \
 	done
-	$(call stepb_orfs,pambiche) VIEWS=$(TOP_VIEWS_B) \
-	  run RUN_SCRIPT=$(ROOT)/flow/eco/stepb_top.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call stepb_orfs,pambiche) VIEWS=$(TOP_VIEWS_B) run RUN_SCRIPT=$(ROOT)/flow/eco/stepb_top.tcl RUN_LOG_NAME_STEM=6_0_eco_edit
+	$(call stepb_orfs,pambiche) VIEWS=$(TOP_VIEWS_B) run RUN_SCRIPT=$(ROOT)/flow/eco/stepb_pin_vias.py RUN_LOG_NAME_STEM=6_0_eco_cut
+	$(call stepb_orfs,pambiche) VIEWS=$(TOP_VIEWS_B) run RUN_SCRIPT=$(ROOT)/flow/eco/stepb_route.py RUN_LOG_NAME_STEM=6_0_eco_route
+	$(call stepb_orfs,pambiche) VIEWS=$(TOP_VIEWS_B) run RUN_SCRIPT=$(ROOT)/flow/eco/stepb_splice.py RUN_LOG_NAME_STEM=6_0_eco_splice
 	$(call stepb_orfs,pambiche) VIEWS=$(TOP_VIEWS_B) do-finish do-gds
-	$(MAKE) --no-print-directory pambiche-stepb-wires
+	$(MAKE) --no-print-directory pambiche-stepb-check
 
-pambiche-stepb-wires:
+pambiche-stepb-check:
+	mkdir -p $(TOP_BUILD)/reports/asap7/pambiche/stepb
 	openroad -python -exit scripts/compare_wires.py --before $(TOP_A)/6_final.odb \
 	  --after $(TOP_STEPB)/6_final.odb --report $(TOP_BUILD)/reports/asap7/pambiche/stepb/wires.txt
+	openroad -python -exit scripts/check_changed_nets.py --before $(TOP_A)/6_final.odb \
+	  --after $(TOP_STEPB)/6_final.odb --report $(TOP_BUILD)/reports/asap7/pambiche/stepb/changed_nets.txt

@@ -16,6 +16,7 @@ results = os.environ["RESULTS_DIR"]
 db = odb.dbDatabase.create()
 odb.read_db(db, f"{results}/6_0_eco_edit.odb")
 block = db.getChip().getBlock()
+tech = db.getTech()
 
 with open(f"{results}/6_0_eco_nets.txt") as stream:
     changed = [block.findNet(line.strip()) for line in stream if line.strip()]
@@ -49,14 +50,41 @@ def pin_at(x, y, layer):
 # Cut back
 # ----------------------------------------------------------------------------
 
-# A path that starts on M1 is a via onto a pin, or a patch or jog on it. It
-# stays, with the net that now holds its pin, so that routing the changed
-# nets again leaves M1 and V0 exactly as they were. So do the M2 segments and
-# patches that meet such a via, unless a segment runs to a pin of another
-# net: a lone via landing makes line ends that the router's end-of-line rule
-# rejects. The rest of each changed net's wire is taken up.
+# A path that starts on M1 is a via onto a pin. It stays, with the net that
+# now holds its pin, so that routing the changed nets again leaves M1 and V0
+# exactly as they were. Of the rest of each changed net's wire, every path
+# that still joins two others or a pin stays too, so that a net which only
+# gains pins keeps its whole wire. The router then only joins the new pins
+# and the parts that are left.
 def points_of(path):
     return [tuple(step[1:3]) for step in path if step[0] == "point"]
+
+
+def ports(path):
+    """(layer, x1, y1, x2, y2) lines that a path touches."""
+    layer = path[0][1]
+    found = []
+    points = points_of(path)
+    for index, point in enumerate(points):
+        if index:
+            found.append((layer, *points[index - 1], *point))
+    for step in path:
+        if step[0] == "via":
+            via = tech.findVia(step[1])
+            other = via.getTopLayer() if via.getBottomLayer().getName() == layer else via.getBottomLayer()
+            found += [(layer, *points[-1], *points[-1]), (other.getName(), *points[-1], *points[-1])]
+            layer = other.getName()
+        elif step[0] == "rect":
+            found.append((layer, *points[-1], *points[-1]))
+    if len(points) == 1 and not found:
+        found.append((layer, *points[0], *points[0]))
+    return found
+
+
+def touch(first, second):
+    return any(a[0] == b[0] and min(a[1], a[3]) <= max(b[1], b[3]) and min(b[1], b[3]) <= max(a[1], a[3])
+               and min(a[2], a[4]) <= max(b[2], b[4]) and min(b[2], b[4]) <= max(a[2], a[4])
+               for a in first for b in second)
 
 
 kept = collections.defaultdict(list)
@@ -66,26 +94,31 @@ for net in changed:
     if wire is None:
         continue
     paths = wire_paths(wire)
-    landing_net = {}
+    pins = []
+    rest = []
     for path in paths:
         if path[0][1] != "M1":
+            rest.append(path)
             continue
         points = points_of(path)
         owner = next((iterm for point in points if (iterm := pin_at(*point, "M1"))), None)
         if owner is None or owner.getNet() is None:
             sys.exit(f"stepb_pin_vias: {net.getName()} has an M1 path at {points} on no connected pin")
-        kept[owner.getNet().getName()].append(path)
-        if any(step[0] == "via" for step in path):
-            landing_net[points[-1]] = owner.getNet().getName()
-    for path in paths:
-        if path[0][1] == "M1":
-            continue
-        owners = {landing_net[point] for point in points_of(path) if point in landing_net}
-        on_m2 = path[0][1] == "M2" and not any(step[0] == "via" for step in path)
-        if on_m2 and len(owners) == 1:
-            kept[owners.pop()].append(path)
+        if owner.getNet().getName() == net.getName():
+            pins.append(path)
         else:
-            taken += 1
+            kept[owner.getNet().getName()].append(path)
+
+    # Paths that lead only to pins that left the net are taken up
+    shapes = {id(path): ports(path) for path in pins + rest}
+    while True:
+        stubs = [path for path in rest
+                 if sum(touch(shapes[id(path)], shapes[id(other)]) for other in pins + rest if other is not path) < 2]
+        if not stubs:
+            break
+        rest = [path for path in rest if all(path is not stub for stub in stubs)]
+        taken += len(stubs)
+    kept[net.getName()] += pins + rest
     odb.dbWire_destroy(wire)
 
 for name, paths in kept.items():

@@ -95,9 +95,9 @@ print(f"stepb_route: {len(fill)} fill cells left out of the scratch design")
 
 # The router rips up a changed net's pin vias, and a FIXED via stops it from
 # routing the net at all. In the scratch design each kept via's pin is
-# therefore taken off its net, the via's M1 and cut shapes are held like the
-# other wires, and its M2 landing, with the M2 segments kept beside it,
-# becomes a pin of the net, which the router reaches like any other.
+# therefore taken off its net, the M1 and cut shapes of the kept wire are held
+# like the other wires, and its metal from M2 up becomes a pin of the net,
+# which the router reaches like any other.
 def groups_of(paths):
     """Kept paths in groups that share a point."""
     groups = []
@@ -136,7 +136,7 @@ for name in changed:
         bterm.setIoType("INOUT")
         bpin = odb.dbBPin_create(bterm)
         for layer, *shape in wire_boxes(scratch.getWire()):
-            if layer.getName() == "M2":
+            if layer.getType() == "ROUTING" and layer.getName() != "M1":
                 odb.dbBox_create(bpin, layer, *shape)
             else:
                 odb.dbSBox_create(hold_wire, layer, *shape, "NONE")
@@ -155,7 +155,9 @@ print(f"stepb_route: {landings} kept pin landings stand in as pins of their nets
 # is allowed. The detailed router follows the guides loosely.
 design.evalTclString(f"source {os.environ['FASTROUTE_TCL']}")
 design.evalTclString("global_route -allow_congestion -verbose")
-design.evalTclString(f"detailed_route -output_drc {reports}/6_0_eco_drc.rpt -verbose 1")
+# Markers on kept geometry never clear, and each pass after the 24th takes
+# the whole lane again (about 5 minutes), so the router stops there.
+design.evalTclString(f"detailed_route -output_drc {reports}/6_0_eco_drc.rpt -droute_end_iter 24 -verbose 1")
 result = design.evalTclString("drt::detailed_route_num_drvs")
 if not result.isdigit():
     sys.exit(f"stepb_route: the detailed router did not finish ({result})")

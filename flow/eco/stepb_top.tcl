@@ -4,13 +4,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
-set eco_dir [file dirname [file normalize [info script]]]
-source $eco_dir/spares.tcl
-
+source [file dirname [file normalize [info script]]]/spares.tcl
 set block [ord::get_db_block]
 eco_snapshot
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -89,4 +85,4 @@ set read_5       [eco_gate INVx1 stepb_read_5 [dict create A $read_n] [list $rea
 eco_connect $read_bit $read_5
 eco_retie
 
-source $eco_dir/stepb_route.tcl
+eco_save 30
