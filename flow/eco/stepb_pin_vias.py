@@ -53,9 +53,9 @@ def pin_at(x, y, layer):
 # A path that starts on M1 is a via onto a pin. It stays, with the net that
 # now holds its pin, so that routing the changed nets again leaves M1 and V0
 # exactly as they were. Of the rest of each changed net's wire, every path
-# that still joins two others or a pin stays too, so that a net which only
-# gains pins keeps its whole wire. The router then only joins the new pins
-# and the parts that are left.
+# that still joins two others or a pin, and meets no pin that left the net,
+# stays too, so that a net which only gains pins keeps its whole wire. The
+# router then only joins the new pins and the parts that are left.
 def points_of(path):
     return [tuple(step[1:3]) for step in path if step[0] == "point"]
 
@@ -95,6 +95,7 @@ for net in changed:
         continue
     paths = wire_paths(wire)
     pins = []
+    moved = []
     rest = []
     for path in paths:
         if path[0][1] != "M1":
@@ -108,9 +109,15 @@ for net in changed:
             pins.append(path)
         else:
             kept[owner.getNet().getName()].append(path)
+            moved.append(ports(path))
 
-    # Paths that lead only to pins that left the net are taken up
+    # Paths over a pin that left the net, and then those that lead nowhere,
+    # are taken up. A spare's tie runs on one M2 track over all of its
+    # inputs, and kept whole it would short each input that the ECO takes.
     shapes = {id(path): ports(path) for path in pins + rest}
+    over = [path for path in rest if any(touch(shapes[id(path)], via) for via in moved)]
+    rest = [path for path in rest if all(path is not other for other in over)]
+    taken += len(over)
     while True:
         stubs = [path for path in rest
                  if sum(touch(shapes[id(path)], shapes[id(other)]) for other in pins + rest if other is not path) < 2]

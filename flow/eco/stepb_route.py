@@ -155,9 +155,9 @@ print(f"stepb_route: {landings} kept pin landings stand in as pins of their nets
 # is allowed. The detailed router follows the guides loosely.
 design.evalTclString(f"source {os.environ['FASTROUTE_TCL']}")
 design.evalTclString("global_route -allow_congestion -verbose")
-# Markers on kept geometry never clear, and each pass after the 24th takes
-# the whole lane again (about 5 minutes), so the router stops there.
-design.evalTclString(f"detailed_route -output_drc {reports}/6_0_eco_drc.rpt -droute_end_iter 24 -verbose 1")
+# Markers on kept geometry never clear, and the later passes take the whole
+# lane again (up to 5 minutes each), so the router stops after 16.
+design.evalTclString(f"detailed_route -output_drc {reports}/6_0_eco_drc.rpt -droute_end_iter 16 -verbose 1")
 result = design.evalTclString("drt::detailed_route_num_drvs")
 if not result.isdigit():
     sys.exit(f"stepb_route: the detailed router did not finish ({result})")
