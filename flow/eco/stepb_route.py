@@ -209,8 +209,10 @@ unrouted = []
 with open(f"{results}/6_0_eco_wires.txt", "w") as stream:
     for name in changed:
         net = block.findNet(name)
+        # A net whose pins all lie under its kept wire takes no new wire here;
+        # the joins of every changed net are checked on the final database.
         if net.getWire() is None:
-            if len(net.getITerms()) + len(net.getBTerms()) > 1:
+            if net.getITerms():
                 unrouted.append(name)
             continue
         stream.write(f"net {name}\n")
