@@ -61,6 +61,24 @@ def rule_margins(net):
     return margins
 
 
+# M2 shapes by grid cell, to place new pin vias clear of them
+M2_GRID = 2000
+m2_cells = collections.defaultdict(list)
+
+
+def index_box(x1, y1, x2, y2):
+    for column in range(x1 // M2_GRID, x2 // M2_GRID + 1):
+        for row in range(y1 // M2_GRID, y2 // M2_GRID + 1):
+            m2_cells[column, row].append((x1, y1, x2, y2))
+
+
+def m2_clear(x1, y1, x2, y2):
+    return not any(box[0] < x2 and x1 < box[2] and box[1] < y2 and y1 < box[3]
+                   for column in range(x1 // M2_GRID, x2 // M2_GRID + 1)
+                   for row in range(y1 // M2_GRID, y2 // M2_GRID + 1)
+                   for box in m2_cells[column, row])
+
+
 held = 0
 widened = 0
 held_shapes = 0
@@ -75,6 +93,8 @@ for net in block.getNets():
         margin = margins.get(layer.getName(), 0)
         odb.dbSBox_create(swire, layer, x1 - margin, y1 - margin, x2 + margin, y2 + margin, "NONE")
         held_shapes += 1
+        if layer.getName() == "M2":
+            index_box(x1 - margin, y1 - margin, x2 + margin, y2 + margin)
     odb.dbWire_destroy(wire)
     net.setNonDefaultRule(None)
     net.setSpecial()
@@ -115,6 +135,27 @@ hold = odb.dbNet_create(block, "stepb_hold")
 hold_wire = odb.dbSWire_create(hold, "ROUTED")
 scratch = odb.dbNet_create(block, "stepb_scratch")
 landings = 0
+
+
+def add_landing(net, paths):
+    global landings
+    encode(scratch, paths)
+    landings += 1
+    bterm = odb.dbBTerm_create(net, f"stepb_landing_{landings}")
+    bterm.setSigType("SIGNAL")
+    bterm.setIoType("INOUT")
+    bpin = odb.dbBPin_create(bterm)
+    for layer, *shape in wire_boxes(scratch.getWire()):
+        if layer.getType() == "ROUTING" and layer.getName() != "M1":
+            odb.dbBox_create(bpin, layer, *shape)
+            if layer.getName() == "M2":
+                index_box(*shape)
+        else:
+            odb.dbSBox_create(hold_wire, layer, *shape, "NONE")
+    bpin.setPlacementStatus("FIRM")
+    odb.dbWire_destroy(scratch.getWire())
+
+
 for name in changed:
     net = block.findNet(name)
     if net.getWire() is None:
@@ -129,23 +170,56 @@ for name in changed:
             if pin is None:
                 sys.exit(f"stepb_route: a kept path of {name} at ({x}, {y}) is on none of its pins")
             pin.disconnect()
-        encode(scratch, group)
-        landings += 1
-        bterm = odb.dbBTerm_create(net, f"stepb_landing_{landings}")
-        bterm.setSigType("SIGNAL")
-        bterm.setIoType("INOUT")
-        bpin = odb.dbBPin_create(bterm)
-        for layer, *shape in wire_boxes(scratch.getWire()):
-            if layer.getType() == "ROUTING" and layer.getName() != "M1":
-                odb.dbBox_create(bpin, layer, *shape)
-            else:
-                odb.dbSBox_create(hold_wire, layer, *shape, "NONE")
-        bpin.setPlacementStatus("FIRM")
-        odb.dbWire_destroy(scratch.getWire())
+        add_landing(net, group)
     odb.dbWire_destroy(net.getWire())
+
+# ----------------------------------------------------------------------------
+# New pin vias
+# ----------------------------------------------------------------------------
+
+# The router's own access to a new pin (a spare's output) may hang the via's
+# M1 enclosure 11 nm past the end of the pin (lane trial 3, two spares), which
+# changes M1. Each new pin therefore gets a VIA12 here, on an M2 track where
+# the enclosure lies inside the pin and the landing keeps 36 nm (or else
+# 18 nm) from other M2 shapes, and the router reaches it like a kept one. A pin with an M2 shape
+# of its own (a scan flop's SI) is left to the router, which joins it on M2.
+via12 = tech_db.findVia("VIA12")
+enclosure = next(box for box in via12.getBoxes() if box.getTechLayer().getName() == "M1")
+landing = next(box for box in via12.getBoxes() if box.getTechLayer().getName() == "M2")
+tracks = sorted(block.findTrackGrid(tech_db.findLayer("M2")).getGridY())
+clearance = int(0.036 * block.getDbUnitsPerMicron())
+pin_vias = collections.defaultdict(list)
+for name in changed:
+    net = block.findNet(name)
+    for iterm in list(net.getITerms()):
+        if any(layer.getName() == "M2" for layer, _ in iterm.getGeometries()):
+            continue
+        spots = []
+        for layer, rect in iterm.getGeometries():
+            if layer.getName() != "M1" or rect.dx() < enclosure.getDX():
+                continue
+            x = (rect.xMin() + rect.xMax()) // 2
+            if not (rect.xMin() <= x + enclosure.xMin() and x + enclosure.xMax() <= rect.xMax()):
+                continue
+            middle = (rect.yMin() + rect.yMax()) // 2
+            for y in tracks:
+                if rect.yMin() <= y + enclosure.yMin() and y + enclosure.yMax() <= rect.yMax():
+                    spots.append((abs(y - middle), x, y))
+        spot = next(((x, y) for margin in (clearance, clearance // 2) for _, x, y in sorted(spots)
+                     if m2_clear(x + landing.xMin() - margin, y + landing.yMin() - margin,
+                                 x + landing.xMax() + margin, y + landing.yMax() + margin)), None)
+        if spot is None:
+            shapes = [(layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                      for layer, rect in iterm.getGeometries()]
+            sys.exit(f"stepb_route: no via spot inside pin {iterm.getInst().getName()}/"
+                     f"{iterm.getMTerm().getName()} {shapes}, candidates {sorted(spots)}")
+        path = [("path", "M1"), ("point", *spot), ("via", "VIA12")]
+        pin_vias[name].append(path)
+        iterm.disconnect()
+        add_landing(net, [path])
 hold.setSpecial()
 odb.dbNet_destroy(scratch)
-print(f"stepb_route: {landings} kept pin landings stand in as pins of their nets")
+print(f"stepb_route: {landings} landings, {sum(map(len, pin_vias.values()))} of them new pin vias, stand in as pins of their nets")
 
 # ----------------------------------------------------------------------------
 # Route
@@ -175,9 +249,12 @@ scale = block.getDbUnitsPerMicron()
 new_shapes = collections.defaultdict(list)
 for name in changed:
     net = block.findNet(name)
-    if net.getWire() is not None:
-        for layer, *shape in wire_boxes(net.getWire()):
+    paths = wire_paths(net.getWire()) if net.getWire() is not None else []
+    if paths or pin_vias[name]:
+        encode(scratch_check := odb.dbNet_create(block, "stepb_check"), paths + pin_vias[name])
+        for layer, *shape in wire_boxes(scratch_check.getWire()):
             new_shapes[layer.getName()].append(shape)
+        odb.dbNet_destroy(scratch_check)
 
 
 def near_new_shape(layer, x1, y1, x2, y2):
@@ -212,11 +289,11 @@ with open(f"{results}/6_0_eco_wires.txt", "w") as stream:
         # A net whose pins all lie under its kept wire takes no new wire here;
         # the joins of every changed net are checked on the final database.
         if net.getWire() is None:
-            if net.getITerms():
+            if net.getITerms() or pin_vias[name]:
                 unrouted.append(name)
             continue
         stream.write(f"net {name}\n")
-        for path in wire_paths(net.getWire()):
+        for path in wire_paths(net.getWire()) + pin_vias[name]:
             for step in path:
                 stream.write(" ".join(str(word) for word in step) + "\n")
         stream.write("end\n")
