@@ -87,6 +87,20 @@ def touch(first, second):
                for a in first for b in second)
 
 
+def is_stub(path, paths, shapes):
+    """A path that no longer joins anything: a segment that meets fewer than
+    two others, a via with nothing on one of its layers (its pad alone would
+    break the minimum area), or a patch left on its own."""
+    joined = [other for other in paths
+              if other is not path and not any(step[0] == "rect" for step in other)
+              and touch(shapes[id(path)], shapes[id(other)])]
+    if any(step[0] == "rect" for step in path):
+        return not joined
+    if any(step[0] == "via" for step in path):
+        return not all(any(touch([port], shapes[id(other)]) for other in joined) for port in shapes[id(path)])
+    return len(joined) < 2
+
+
 kept = collections.defaultdict(list)
 taken = 0
 for net in changed:
@@ -119,8 +133,7 @@ for net in changed:
     rest = [path for path in rest if all(path is not other for other in over)]
     taken += len(over)
     while True:
-        stubs = [path for path in rest
-                 if sum(touch(shapes[id(path)], shapes[id(other)]) for other in pins + rest if other is not path) < 2]
+        stubs = [path for path in rest if is_stub(path, pins + rest, shapes)]
         if not stubs:
             break
         rest = [path for path in rest if all(path is not stub for stub in stubs)]

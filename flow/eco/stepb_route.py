@@ -286,10 +286,11 @@ unrouted = []
 with open(f"{results}/6_0_eco_wires.txt", "w") as stream:
     for name in changed:
         net = block.findNet(name)
-        # A net whose pins all lie under its kept wire takes no new wire here;
-        # the joins of every changed net are checked on the final database.
+        # A net whose pins all lie under its kept wire takes no new wire here,
+        # and a scan flop's M2 pin can lie under it as well. The joins of
+        # every changed net are checked on the final database.
         if net.getWire() is None:
-            if net.getITerms() or pin_vias[name]:
+            if pin_vias[name]:
                 unrouted.append(name)
             continue
         stream.write(f"net {name}\n")
