@@ -285,9 +285,12 @@ says so.
        keeps every other wire, the clock nets included. In the last lane
        trial the 17 clock nets kept every wire shape.
      - a comparison of every unchanged net's wires between the steppings of
-       each level; flat timing of stepping B. Open: no ECO route is clean
-       yet (the last lane trial ended with one M3 spacing violation), so
-       neither has run on a finished database.
+       each level (``make lane-stepb-check``); flat timing of stepping B.
+       The lane's ECO routes its 13 changed nets in a scratch design that
+       holds every other wire, and all 63,985 unchanged nets, the clock
+       nets included, keep every wire step. Open: the sign-off routing
+       check still finds five markers beside the cut and new wires, and
+       flat timing of stepping B has not run (runs/lane/stepb.rst).
    * - S3
      - Bit 5 is constant 0 in every register term of stepping A, so
        synthesis left the read data register's bit 5 without a STATUS input,
@@ -334,8 +337,11 @@ says so.
      - After the ECO's detailed route, fail on any changed-net shape closer
        than the NDR spacing to a clock wire on its layer and route it again,
        or block the clock wires' NDR halo during the route.
-     - Open, waits for the ECO scripts: that spacing check in the lane's
-       ECO route, and the lane's clock latency from SPEF in both steppings.
+     - ``scripts/check_changed_nets.py`` in ``make lane-stepb``, seen
+       failing on a 24 nm piece beside a clock wire; the lane's ECO holds
+       the clock wires widened by the rule's extra spacing during its
+       route, and its changed wires come no closer than 120 nm on M4. Open:
+       the lane's clock latency from SPEF in both steppings.
    * - B3
      - The specification's gate list for the sticky flag (section 9.3)
        names NAND2 gates, another cut point and the synchronised ``rst_n``

@@ -76,6 +76,8 @@ accum    eco 5        ECO, sign-off            -6.8     n/a       +6.9     0    
 accum    eco 6        ECO, sign-off            -2.2     n/a       +7.3     0              0      1,993.1
 accum    eco 7        ECO, slack check         -98.3    n/a       n/a      0              0      n/a
 accum    vt swap      Vt swap, sign-off        +3.4     0         +7.3     0              0      1,993.1
+lane     stepb 3      ECO, sign-off fails      +14.9    0         +12.4    0              5      8,903
+lane     stepb 5      ECO, routing check       n/a      n/a       n/a      0              5      8,903
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -157,3 +159,10 @@ setup at SS and hold at FF from its sign-off. Both runs' DRC finds the M6
 bend markers at the upper lanes' top edge that the router does not count
 (runs/pambiche/route6.rst).
 
+Lane stepb 3 and 5 are the stepping-B wait gating ECO on the release
+build's final lane, routed in a scratch design that holds every unchanged
+wire. Setup and hold of trial 3 are sign-off's, which fails only its
+routing check; the DRC column gives that check's markers, since the
+router's own count in the scratch design was 0 in both. Trial 5 passes the
+GDS XOR through M1 and V0 and the wire checks, and only its routing check
+was run (runs/lane/stepb.rst).
