@@ -181,8 +181,9 @@ for name in changed:
 # M1 enclosure 11 nm past the end of the pin (lane trial 3, two spares), which
 # changes M1. Each new pin therefore gets a VIA12 here, on an M2 track where
 # the enclosure lies inside the pin and the landing keeps 36 nm (or else
-# 18 nm) from other M2 shapes, and the router reaches it like a kept one. A pin with an M2 shape
-# of its own (a scan flop's SI) is left to the router, which joins it on M2.
+# 18 nm) from other M2 shapes, and the router reaches it like a kept one. A
+# pin with an M2 shape of its own (a scan flop's SI) is left to the router,
+# which joins it on M2.
 via12 = tech_db.findVia("VIA12")
 enclosure = next(box for box in via12.getBoxes() if box.getTechLayer().getName() == "M1")
 landing = next(box for box in via12.getBoxes() if box.getTechLayer().getName() == "M2")
