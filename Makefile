@@ -266,3 +266,4 @@ include scripts/power.mk
 include scripts/xor.mk
 include flow/handoff.mk
 include scripts/stepb.mk
+include scripts/stepb_flow.mk
