@@ -9,7 +9,7 @@ Pambiche-SC integration notes
 1. Block
 ========
 
-Pambiche-SC is delivered as one hard block, ``pambiche``, of 414 x 276 um,
+Pambiche-SC is delivered as one hard block, ``pambiche``, of 409 x 272.667 um,
 with four copies of the hardened ``lane`` partition and one ``accum``
 partition inside it. Its ports, registers and error behaviour are given in
 the Pambiche-SC ports and registers document. This document covers what the
@@ -100,7 +100,7 @@ section 6).
 The block is fed through bumps on M9, VDD and VSS alternating on a 20 um
 grid with 10 um pads. M8 and M9 carry power only, as 2 um straps. Each bump
 feeds its rail at three points along its own M9 strap inside its pad
-(*Top-level IR drop at the floorplan*, section 1). For the 414 x 276 um
+(*Top-level IR drop at the floorplan*, section 1). For the 409 x 272.667 um
 outline the top's floorplan script gives 130 VDD and 130 VSS bump sites,
 which the top's sign-off configuration holds (``signoff/pambiche.toml``,
 counted in *Hand-off views of stepping A*, section 3). The chip's bumps must

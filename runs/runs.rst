@@ -78,6 +78,14 @@ accum    eco 7        ECO, slack check         -98.3    n/a       n/a      0    
 accum    vt swap      Vt swap, sign-off        +3.4     0         +7.3     0              0      1,993.1
 lane     stepb 3      ECO, sign-off fails      +14.9    0         +12.4    0              5      8,903
 lane     stepb 5      ECO, routing check       n/a      n/a       n/a      0              5      8,903
+top      route 7      GDS, DRC                 +8.6     0         n/a      0              0      n/a
+top      eco 4        ECO, partial sign-off    +7.0     0         pass     0              n/a    n/a
+lane     clean 1      vt, sign-off             +14.9    0         +12.4    0              0      8,903.0
+accum    clean 1      vt, sign-off             +3.4     0         +7.3     0              0      1,993.1
+top      route 8      GDS                      +29.9    0         +4.8     0              0      n/a
+top      eco 5        ECO, stopped in DRT      n/a      n/a       n/a      n/a            n/a    n/a
+top      eco 6        ECO, sign-off            +31.7    0         +9.3     0              0      2,387.5
+top      eco 7        ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -166,3 +174,14 @@ routing check; the DRC column gives that check's markers, since the
 router's own count in the scratch design was 0 in both. Trial 5 passes the
 GDS XOR through M1 and V0 and the wire checks, and only its routing check
 was run (runs/lane/stepb.rst).
+
+Top route 7 is recorded in runs/pambiche/route7.rst: its hold ECO (eco 4)
+passed slack in every mode and corner at sign-off and failed the slew
+limit at one pin; its DRC, IR drop and goals were not run. Lane and accum
+clean 1 and top route 8 come from the first clean build
+(runs/clean_build1.rst), in which both partitions repeated their recorded
+figures. Top eco 5 stopped at DRT-1231 with only its changed nets routed
+again; eco 6 routed the whole top again and failed the clock slew limit at
+nine pins and the IR check on stale bump points; eco 7 adds a buffer on
+the long clock branch. Setup and hold of eco 6 and eco 7 are sign-off's.
+

@@ -47,16 +47,16 @@ lane_b,wire_length_um,277073
 pambiche,bench_idle_end_ns,16168
 pambiche,bench_idle_start_ns,14168
 pambiche,bench_volume_cycles,2.12383e+06
-pambiche,cell_area_um2,2402.87
+pambiche,cell_area_um2,2387.93
 pambiche,core_area_um2,110761
 pambiche,die_area_um2,111521
 pambiche,excepted_endpoints,1140
 pambiche,exceptions,20
-pambiche,hold_slack_ns,0.010422
+pambiche,hold_slack_ns,0.008735
 pambiche,max_delays_ns,6
 pambiche,period_ns,1
-pambiche,power_mw,398.235
-pambiche,setup_slack_ns,0.006996
+pambiche,power_mw,451.454
+pambiche,setup_slack_ns,0.043802
 pambiche,synth_cells,10349
 pambiche,timed_endpoints,11634
-pambiche,wire_length_um,208238
+pambiche,wire_length_um,208098

@@ -9,84 +9,73 @@ delay. A hardened accumulation partition sums the 16 contributions of each
 voxel in ping-pong register-file banks and drains finished tiles to a 64-bit
 AXI4-Stream. The block is implemented in ASAP7 at 1.0 GHz.
 
-![Routed top level, route 6 with its hold ECO](runs/pambiche/routed6.png)
+![Routed top level, route 8 with its second hold ECO](runs/pambiche/routed8.png)
 
 ## Status
 
-The design is **not signed off** as a whole. Both partitions pass every
-sign-off check (SIGNOFF PASS): the lane's Vt-swap database and the
-accumulation partition's vt database on its 46% floorplan. The top's route 7
-passes every check but the slew limit at one pin (below), whose scripted fix
-is laid out and in sign-off. `make signoff` has not yet run from a clean
-checkout as one command. The RTL froze at 2c529d2 (specification, section
-1.3), and every change since names its reason.
+Every level passes sign-off (SIGNOFF PASS) in the first build from an empty
+build folder (runs/clean_build1.rst): the lane and the accumulation
+partition from `make signoff` at f3f59fa, and the top from its second hold
+ECO at 56d9437 on the same partition databases. Every own check passes on
+those databases. The design is still **not signed off** as a whole,
+because that build was not one uninterrupted `make signoff`: the top's
+hold ECO stopped at DRT-1231 and its first sign-off failed the clock slew
+limit, and both fixes were run by hand before they were committed. The RTL
+froze at 2c529d2 (specification, section 1.3), and every change since
+names its reason.
 
 - All bench runs pass on the RTL. Coverage and mutants pass at every level.
   A full 512-tile volume at RTL takes 2,123,829 cycles. The four control
   mutants that survive at the top cannot change an output
-  (runs/pambiche/mutants.rst), a fifth is now caught by a case in
-  `test=regs`, and the bench catches both mutants that carry partial sums
-  into the next volume (`make mutant-r15`).
-- Accumulation partition, route 5 on its third floorplan: 99.792 x 81.810
-  um (8,164 um2, outline goal 8,300) at 46.1% starting utilization, with a
-  logic strip along the west edge beside the contribution pins, halos of
-  0.54 um and channels filled like the band. Its ECO reads the constraints
-  again, and five input drivers take SLVT (`make accum-vt`). SIGNOFF PASS,
-  28 checks: setup +3.4 ps at SS, hold +7.3 ps at FF, IR drop 0.534% / 0.484%
-  against 0.6% (runs/accum/floorplan3.rst, bebaa25). The two earlier
-  floorplans and attempt 3a are recorded there.
-- Lane, route 4 with ECO 3 and a Vt swap: SIGNOFF PASS, 27 checks, setup
-  +14.9 ps at SS, hold +12.4 ps at FF, IR drop 0.419% / 0.378%
-  (runs/lane/route4.rst, 6ea2fb7). Die 136.944 x 126.360 um (17,304 um2,
-  goal 17,400) at 54.0%.
-- Top, route 7 (414 x 276 um, 114,264 um2, goal 114,300) on the grid fix
-  and the flow change that reads the constraints again after the port
-  balance and the long-wire repair: its hold ECO had one endpoint left
-  (route 6: 63) and added one buffer. DRC passes, so route 6's 115
-  M6.AUX.3 markers are gone. Its sign-off passes slack in every mode and
-  corner, clocks, LVS, gate simulation, equivalence, power and mutants, and
-  fails the slew limit at one pin (0.3464 ns against 0.32 at the input
-  buffer of `scan_in[16]`, 137.7 um from its port). The hold ECO now splits
-  that net (flow/pambiche/eco_slew_pins.txt), and that database is in
-  sign-off (runs/pambiche/route7.rst).
+  (runs/pambiche/mutants.rst), and the bench catches both mutants that
+  carry partial sums into the next volume (`make mutant-r15`).
+- Lane (route 4 with ECO 3 and a Vt swap) and accumulation partition
+  (route 5 on its third floorplan at 46.1%, with its ECO and Vt swap) came
+  out of the clean build with exactly their recorded figures.
+- Top route 8 is laid out on the partitions' final views in 409 x 272.667
+  um (111,521 um2). Its hold ECO routes the whole top again and hangs one
+  far clock branch on a new buffer. SIGNOFF PASS, 29 checks, setup +43.8 ps
+  at SS, hold +8.7 ps at FF, IR drop 0.59% / 0.72%.
 - Stepping B: both changes are RTL and bench patches in `eco/` (`make
   stepb-rtl`), and their function sign-off passes on the patched RTL
-  (runs/pambiche/stepb_function.rst). A second review of stepping B is in
-  doc/design_review.rst. The ECO scripts on the routed databases, their
-  sign-off, the XOR and hand-off of stepping B are not done yet; the XOR,
-  the two-stepping spare map and `make handoff` are written and tested on
-  stepping A (runs/pambiche/xor.rst, spares_b.rst, handoff.rst).
+  (runs/pambiche/stepb_function.rst). The lane's metal-only ECO (`make
+  lane-stepb`) uses five spare gates, keeps every other wire, and passes
+  the GDS XOR through M1 and V0, the frozen check, equivalence with the
+  patched RTL's synthesis and timing, but its sign-off fails the routing
+  check on five markers beside the new wires (runs/lane/stepb.rst,
+  signoff/pending). The top's ECO script is written and has not run, so
+  stepping B's top, its sign-off, hand-off and release 1.0 are open. On a
+  throttled stream the lane wait gating saves 40.9% of the four lanes'
+  power (runs/pambiche/idle_power_ab.rst).
 - The lane is 2.5 times the planned size (about 56,000 logic cells against
-  an estimate of 22,000), so the die is about 414 x 276 um and the design
-  places about 300,000 cells against the estimate of 118,000.
+  an estimate of 22,000), so the design places about 294,000 cells against
+  the estimate of 118,000.
 
 ## Targets and measured results
 
-Each figure names the run and commit that produced it; records are under
-`runs/`. "est." marks figures that rest on the typical-only macro model or on
-planned loads.
+Each figure comes from the first clean build (runs/clean_build1.rst): the
+partitions from `make signoff` at f3f59fa, the top from its second hold ECO
+at 56d9437 on the same partition databases. "est." marks figures that rest
+on the typical-only macro model or on planned loads.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Volume time, 64 x 64 x 128 voxels, 16 origins | at most 2.6 M cycles | 2,123,829 (full volume at RTL); 2.1238 M projected by the workload run | runs/full_volume.rst (ef72515); bench (61dc04e) |
-| Setup at SS with 5% OCV, accum | 0 at sign-off | +3.4 ps (route 5, vt) | runs/accum/floorplan3.rst, sign-off (bebaa25) |
-| Hold at FF, accum | >= 0 at sign-off | +7.3 ps (route 5, vt) | runs/accum/floorplan3.rst, sign-off (bebaa25) |
-| Setup at SS, lane | 0 at sign-off | +14.9 ps (route 4, ECO 3 and Vt swap) | runs/lane/route4.rst, lane sign-off (6ea2fb7) |
-| Hold at FF, lane | >= 0 at sign-off | +12.4 ps (route 4, ECO 3 and Vt swap) | runs/lane/route4.rst, lane sign-off (6ea2fb7) |
-| Setup at SS, top | 0 at sign-off | +6.6 ps (route 6 hold ECO); routed database +27.2 ps; flat between registers +14.9 ps (hold ECO) | runs/pambiche/route6.rst, sign-off runs and `scripts/flat_timing.py` (flow c81b9c2, ECO 3586744) |
-| Hold at FF, top | >= 0 at sign-off | +7.9 ps (route 6 hold ECO); the routed database missed by 36.7 ps at SS; flat between registers +7.0 ps (hold ECO) | runs/pambiche/route6.rst (c81b9c2, 3586744) |
-| SLVT share | at most 35% | accum 10.8% (route 5, vt), lane 19.2% (ECO 3 and Vt swap), top 2.7% (route 7 hold ECO) | scripts/level_figures.tcl on the final databases (lane 6ea2fb7, accum bebaa25, top 5332260 with 0d5951a) |
-| Static IR drop, partitions | at most 0.6% each | accum 0.534% (route 5, vt), lane 0.419% (ECO 3 and Vt swap) | accum sign-off (bebaa25), lane sign-off (6ea2fb7) |
-| Static IR drop, top | at most 1.4% | VDD 0.654%, VSS 0.831% (route 6, routed database) | runs/pambiche/route6.rst, sign-off (c81b9c2) |
-| Idle power against full load | at most 15% | 13.5% (24.16 of 178.41 mW) on the netlists of top route 7's hold ECO, the lane's Vt swap and accum route 5 (vt) | `make idle-power` (bebaa25) |
-| Spare cells | at least 2% of cell area, each kind within 20 um | accum 2.35%, 10.9 um (route 5, vt); lane 3.12%, 9.2 um (ECO 3 and Vt swap); top 14.28%, 18.6 um (route 7 hold ECO) | scripts/spare_map.py on the final databases (lane 6ea2fb7, accum and top bebaa25) |
-| Lane starting utilization | 54% | 54.0% (136.944 x 126.360 um, 17,304 um2 against the outline goal of 17,400) | lane route 4 (f1c4e91) |
-| Accum starting utilization | 46% | 46.1% (99.792 x 81.810 um, 8,164 um2 against the outline goal of 8,300) | accum route 5, runs/accum/floorplan3.rst (caeb769) |
-| Top outline | 1.5:1 | 414 x 276 um (1.50:1, 114,264 um2 against the outline goal of 114,300) on lane route 4's views | top route 7, floorplan (5332260) |
-| Channels between partitions | at most 12 um | 6.3 um between columns, 8.1 to 8.4 um between rows | runs/pambiche/cts_trial.rst |
-| Routing | no violation | accum and lane (ECO 3) 0 router violations, DRC and LVS pass; top route 6: 0 router violations, LVS passes, DRC 115 'M6 may not bend' markers at the upper lanes' top edge (open) | sign-off runs; runs/pambiche/route6.rst |
-| Placed cells, all levels | about 118,000 (estimate) | about 294,000 (4 x 65,379 lane, 14,151 accum, 18,037 top) | lane ECO 3 with Vt swap, accum ECO 4, top route 6 hold ECO (scripts/level_figures.tcl) |
-| Sign-off | SIGNOFF PASS at every level | accum: SIGNOFF PASS; lane: SIGNOFF PASS (both again on a clean build); top route 6 hold ECO: SIGNOFF FAIL, 27 checks pass, DRC fails (115 M6.AUX.3 markers, pending) | sign-off runs of accum ECO 4 (2597f78), lane ECO 3 with Vt swap (6ea2fb7), top route 6 hold ECO (3586744) |
+| Volume time, 64 x 64 x 128 voxels, 16 origins | at most 2.6 M cycles | 2,123,829 (full volume at RTL, against 2.1238 M projected by the workload run) | `make full-volume`, clean build (f3f59fa) |
+| Setup at SS with 5% OCV | 0 at sign-off | lane +14.9 ps, accum +3.4 ps, top +43.8 ps | sign-off, clean build (lane and accum f3f59fa, top 56d9437) |
+| Hold at FF | >= 0 at sign-off | lane +12.4 ps, accum +7.3 ps, top +8.7 ps | sign-off, clean build (f3f59fa, 56d9437) |
+| Flat timing between registers | >= 0 | setup +14.9 ps at SS, hold +7.3 ps at FF (functional), shift hold +13.7 ps at FF | `scripts/flat_timing.py`, clean build (56d9437) |
+| SLVT share | at most 35% | lane 19.2%, accum 10.8%, top 2.8% | `make LEVEL-figures`, clean build (f3f59fa, 56d9437) |
+| Static IR drop, partitions | at most 0.6% each | lane 0.419%, accum 0.534% | sign-off, clean build (f3f59fa) |
+| Static IR drop, top | at most 1.4% | VDD 0.59%, VSS 0.72% | sign-off, clean build (56d9437) |
+| Idle power against full load | at most 15% | 13.5% (24.149 of 178.377 mW) | `make idle-power`, clean build (56d9437) |
+| Spare cells | at least 2% of cell area, each kind within 20 um | lane 3.12%, 9.2 um; accum 2.44%, 11.5 um; top 14.37%, 19.0 um | `make LEVEL-spares`, clean build (f3f59fa, 56d9437) |
+| Lane starting utilization | 54% | 54.0% (136.944 x 126.360 um, 17,304 um2 against the outline goal of 17,400) | clean build (f3f59fa) |
+| Accum starting utilization | 46% | 46.1% (99.792 x 81.810 um, 8,164 um2 against the outline goal of 8,300) | clean build (f3f59fa) |
+| Top outline | 1.5:1 | 409 x 272.667 um (1.500:1, 111,521 um2 against the outline goal of 114,300) | clean build (f3f59fa) |
+| Channels between partitions | at most 12 um | 6.3 um between columns, 6.5 um between rows | top floorplan, clean build (f3f59fa) |
+| Routing | no violation | every level 0 router violations; DRC and LVS pass at every level | sign-off, clean build (f3f59fa, 56d9437) |
+| Placed cells, all levels | about 118,000 (estimate) | 293,559 (4 x 65,379 lane, 14,333 accum, 17,710 top) | clean build |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), accum SIGNOFF PASS (29 checks), top SIGNOFF PASS (29 checks) | sign-off, clean build (f3f59fa, 56d9437) |
 
 ## Repository
 
