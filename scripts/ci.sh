@@ -54,9 +54,10 @@ other_levels() {
 # Run and count
 # ----------------------------------------------------------------------------
 
-# A rehearsal on a clean clone with an empty HOME took 805 s in all, run at
-# nice 15 beside the layouts of both partitions on 14 threads; an earlier
-# one, whose lane flow still ran through detailed placement, took 1,384 s.
+# Rehearsals on a clean clone with an empty HOME took 628 s on a machine
+# otherwise idle, and 805 s at nice 15 beside the layouts of both partitions
+# on 14 threads; an earlier one, whose lane flow still ran through detailed
+# placement, took 1,384 s.
 # The top's function check takes most of the jobs, since its mutants are the
 # longest step (554 s in the 805 s rehearsal).
 function_check pambiche 6 & top_pid=$!
