@@ -54,8 +54,8 @@ other_levels() {
 # Run and count
 # ----------------------------------------------------------------------------
 
-# Rehearsals on a clean clone with an empty HOME took 628 s on a machine
-# otherwise idle, and 805 s at nice 15 beside the layouts of both partitions
+# Rehearsals on a clean clone with an empty HOME took 628 s beside one
+# sign-off run on 3 jobs, and 805 s at nice 15 beside the layouts of both partitions
 # on 14 threads; an earlier one, whose lane flow still ran through detailed
 # placement, took 1,384 s.
 # The top's function check takes most of the jobs, since its mutants are the
