@@ -166,12 +166,15 @@ again.
 
 Trial 5 was copied into ``build/lane/results/asap7/lane/stepb``, where
 ``make lane-stepb`` keeps it and its own checks pass, as does the XOR
-(``runs/lane/xor.txt``). A full sign-off of trial 5
-(``signoff run signoff/lane_b.toml -j 3 --out build/signoff/lane_b5``)
-had passed lock, placement, grid, size, structure, crossings, frozen,
-design, LVS, equivalence and macros when this record was written, and its
-timing, DRC and the rest were still running. Its netlist is trial 3's, so
-the rtl comparison, bench and gate simulation of trial 3 stand for it.
+(``runs/lane/xor.txt``). The full sign-off of trial 5 (``signoff run
+signoff/lane_b.toml -j 3 --out build/signoff/lane_b5``, 45 minutes) gave
+SIGNOFF OPEN: 29 checks pass, with setup +14.85 ps at SS and hold +12.36 ps
+at FF, and routing is open on the five markers listed in ``signoff/pending``.
+
+::
+
+   SIGNOFF OPEN lane_b (not signed off): 29 passed; open: routing; not applicable: antenna, rebuilt, levels, faults
+
 Its content stamp was written by hand after the copy, since it was made
 by the same scripts outside ``make``. The spacing check was
 not tried on a route with the clock rule lifted, only on the synthetic
