@@ -4,7 +4,7 @@
 # ============================================================================
 """Time the whole converter flat, from every level's final netlist and SPEF.
 
-    python3 scripts/flat_timing.py [--build DIR] [--out DIR]
+    python3 scripts/flat_timing.py [--build DIR] [--out DIR] [--stepping A|B]
 
 Runs scripts/flat_timing.tcl in sta for func and shift at the slow and fast
 corners, side by side, and fails unless every run ends with FLAT PASS, every
@@ -27,9 +27,10 @@ RUNS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fas
 TIMEOUT = 3600
 
 
-def run(mode, corner, build, out):
+def run(mode, corner, build, out, stepping):
     log = out / f"flat_{mode}_{corner}.log"
-    env = dict(os.environ, PAMBICHE_ROOT=str(ROOT), FLAT_BUILD=str(build), MODE=mode, CORNER=corner)
+    env = dict(os.environ, PAMBICHE_ROOT=str(ROOT), FLAT_BUILD=str(build), MODE=mode, CORNER=corner,
+               STEPPING=stepping)
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     with log.open("w") as stream:
         try:
@@ -67,14 +68,15 @@ def judge(mode, corner, code, log):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--build", default=str(ROOT / "build"))
-    parser.add_argument("--out", default=str(ROOT / "build" / "flat_timing"))
+    parser.add_argument("--out", help="default build/flat_timing, build/flat_timing_b for stepping B")
+    parser.add_argument("--stepping", choices=("A", "B"), default="A")
     args = parser.parse_args()
-    out = Path(args.out)
+    out = Path(args.out or ROOT / "build" / ("flat_timing" if args.stepping == "A" else "flat_timing_b"))
     out.mkdir(parents=True, exist_ok=True)
 
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
-        results = list(pool.map(lambda item: run(*item, Path(args.build), out), RUNS))
+        results = list(pool.map(lambda item: run(*item, Path(args.build), out, args.stepping), RUNS))
     for mode, corner, code, log in results:
         figures, problems = judge(mode, corner, code, log)
         for name, worst, total in figures:
@@ -84,7 +86,7 @@ def main():
         if problems:
             failed += 1
             print(f"FAIL {mode} {corner}: {'; '.join(problems)} (see {log})")
-    print(f"flat timing: {len(RUNS) - failed} of {len(RUNS)} runs pass")
+    print(f"flat timing, stepping {args.stepping}: {len(RUNS) - failed} of {len(RUNS)} runs pass")
     return 1 if failed else 0
 
 

@@ -20,6 +20,12 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
+# Stepping B reads the lane and the top from their metal ECO variant
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "B"} {
+  set ::variant(lane)     stepb
+  set ::variant(pambiche) stepb
+}
+
 proc final {build level suffix} {
   set path $build/$level/results/asap7/$level/$::variant($level)/6_final.$suffix
   if {![file exists $path]} {

@@ -68,28 +68,44 @@ final_targets() {
 # its projection from the bench's own workload run.
 start layout_lane make $(final_targets lane) lane-macro-views
 start layout_accum make $(final_targets accum) accum-macro-views
-start rtl_checks make xcheck reset-retime full-volume FULL_VOLUME_ARGS=--workload
+start rtl_checks make xcheck reset-retime full-volume FULL_VOLUME_ARGS=--workload stepb-rtl
 join
 
 # ----------------------------------------------------------------------------
-# Top layout beside the partitions' sign-off and checks
+# Top layout beside the partitions' sign-off, checks and stepping-B lane
 # ----------------------------------------------------------------------------
 
+# The stepping-B ECOs take 4 threads, at which their routing repeats exactly.
 start layout_pambiche make $(final_targets pambiche)
-start signoff_lane signoff run signoff/lane.toml -j 3 --out build/signoff/lane ${SIGNOFF_ARGS:-}
+start signoff_lane signoff run signoff/lane.toml -j 2 --out build/signoff/lane ${SIGNOFF_ARGS:-}
 start signoff_accum signoff run signoff/accum.toml -j 2 --out build/signoff/accum ${SIGNOFF_ARGS:-}
 start checks_partitions make lane-scan-shift accum-scan-shift lane-spares accum-spares \
   lane-figures accum-figures lane-targets accum-targets
+start stepb_lane make lane-stepb-synth lane-stepb pambiche-stepb-synth
 join
 
 # ----------------------------------------------------------------------------
-# Top sign-off beside the top's and the hierarchy's checks
+# Top sign-off and checks beside the stepping-B top and lane sign-off
 # ----------------------------------------------------------------------------
 
-start signoff_pambiche signoff run signoff/pambiche.toml -j 8 --out build/signoff/pambiche ${SIGNOFF_ARGS:-}
+start signoff_pambiche signoff run signoff/pambiche.toml -j 6 --out build/signoff/pambiche ${SIGNOFF_ARGS:-}
 start checks_pambiche make pambiche-scan-shift pambiche-spares pambiche-figures pambiche-targets
 start flat_timing python3 scripts/flat_timing.py
 start idle_power make idle-power
+start stepb_pambiche make pambiche-stepb
+start signoff_lane_b signoff run signoff/lane_b.toml -j 2 --out build/signoff/lane_b ${SIGNOFF_ARGS:-}
+start checks_lane_b make lane-scan-shift-b lane-spares-b xor-lane
+join
+
+# ----------------------------------------------------------------------------
+# Stepping-B top sign-off, checks and the hand-off of both steppings
+# ----------------------------------------------------------------------------
+
+start signoff_pambiche_b signoff run signoff/pambiche_b.toml -j 6 --out build/signoff/pambiche_b ${SIGNOFF_ARGS:-}
+start checks_pambiche_b make pambiche-scan-shift-b pambiche-spares-b xor-pambiche
+start flat_timing_b python3 scripts/flat_timing.py --stepping B
+start idle_power_ab make idle-power-ab
+start handoff make handoff
 join
 
 grep -h "^SIGNOFF" "$logs"/signoff_*.log
