@@ -106,7 +106,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: lock, design and bench checks with mutants and coverage, the lane through global placement, early sign-off of every level, the floorplan and scan target check |
 | `make model` | regenerates the bench cases and runs the window coverage check |
-| `make signoff` | every level from a clean checkout to GDS, the timing ECOs, the sign-off command at every level and the project's own checks (`scripts/signoff_all.sh`) |
+| `make signoff` | every level of both steppings from a clean checkout to GDS: stepping A with its timing ECOs, stepping B's metal ECOs on its final databases, the sign-off command at every level (lane, accum, pambiche, lane_b, pambiche_b), the project's own checks of both steppings, the XOR and the hand-off (`scripts/signoff_all.sh`) |
 | `make LEVEL-place` | a level (`lane`, `accum`, `pambiche`) through detailed placement, then `-cts`, `-grt`, `-route`, `-final`; `LEVEL-gds` runs them all |
 | `make LEVEL-eco` | the timing ECO on a partition's routed database, in the flow's eco variant |
 | `make pambiche-eco` | the top's hold ECO on its routed database, in the eco variant: the constraints read again on the routed parasitics, hold repaired to `TOP_ECO_HOLD_MARGIN` ps (8), the block routed again along its guides (`flow/eco/eco.tcl`) |
@@ -114,9 +114,9 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make lane-signoff`, `make accum-signoff` | a routed partition's whole sign-off |
 | `make handoff` | both steppings' hand-off views of every level in `build/handoff/A` and `build/handoff/B` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes) with a manifest; fails if a database is missing (`handoff-A` for one stepping) |
 | `make xor-lane`, `make xor-pambiche` | the GDS XOR of a level's stepping B against stepping A; `xor-LEVEL-bad` must fail on a copy with one inverter moved |
-| `make LEVEL-scan-shift`, `LEVEL-spares`, `LEVEL-figures`, `idle-power` | own checks: scan shift through every chain, spare share and reach with the spare-cell map (`LEVEL-spares-b` marks the spares that stepping B took), utilization, skew and SLVT share, idle power |
+| `make LEVEL-scan-shift`, `LEVEL-spares`, `LEVEL-figures`, `idle-power` | own checks: scan shift through every chain (`LEVEL-scan-shift-b` for stepping B's lane and top), spare share and reach with the spare-cell map (`LEVEL-spares-b` marks the spares that stepping B took), utilization, skew and SLVT share, idle power |
 | `make idle-power-ab` | idle and full-load power of both steppings in one table, and the lanes' power of both on the throttled bench run, where stepping B's gate closes while a lane waits; fails while a level's database is missing |
-| `python3 scripts/flat_timing.py` | flat timing of the whole hierarchy in sta, both modes, SS and FF |
+| `python3 scripts/flat_timing.py` | flat timing of the whole hierarchy in sta, both modes, SS and FF (`--stepping B` for stepping B's lane and top) |
 | `make xcheck`, `make reset-retime`, `make full-volume` | the four-state reset check, the check that asynchronous reset assertion reaches no data input, and the full-volume run at RTL |
 | `make mutant-r15` | the R15 mutants (`tests/mutants`) on patched copies of the RTL, each of which `test=err_short` or `test=err_notlast` must catch (`runs/pambiche/mutants.rst`) |
 
