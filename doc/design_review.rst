@@ -288,9 +288,9 @@ says so.
        each level (``make lane-stepb-check``); flat timing of stepping B.
        The lane's ECO routes its 13 changed nets in a scratch design that
        holds every other wire, and all 63,985 unchanged nets, the clock
-       nets included, keep every wire step. Open: the sign-off routing
-       check still finds five markers beside the cut and new wires, and
-       flat timing of stepping B has not run (runs/lane/stepb.rst).
+       nets included, keep every wire step, and the lane's stepping-B
+       sign-off passes with no router marker (trial 6). Open: flat timing
+       of stepping B has not run (runs/lane/stepb.rst).
    * - S3
      - Bit 5 is constant 0 in every register term of stepping A, so
        synthesis left the read data register's bit 5 without a STATUS input,

@@ -78,6 +78,7 @@ accum    eco 7        ECO, slack check         -98.3    n/a       n/a      0    
 accum    vt swap      Vt swap, sign-off        +3.4     0         +7.3     0              0      1,993.1
 lane     stepb 3      ECO, sign-off fails      +14.9    0         +12.4    0              5      8,903
 lane     stepb 5      ECO, sign-off open       +14.9    0         +12.4    0              5      8,903
+lane     stepb 6      ECO, sign-off            +14.9    0         +12.4    0              0      8,903
 top      route 7      GDS, DRC                 +8.6     0         n/a      0              0      n/a
 top      eco 4        ECO, partial sign-off    +7.0     0         pass     0              n/a    n/a
 lane     clean 1      vt, sign-off             +14.9    0         +12.4    0              0      8,903.0
@@ -167,13 +168,17 @@ setup at SS and hold at FF from its sign-off. Both runs' DRC finds the M6
 bend markers at the upper lanes' top edge that the router does not count
 (runs/pambiche/route6.rst).
 
-Lane stepb 3 and 5 are the stepping-B wait gating ECO on the release
+Lane stepb 3, 5 and 6 are the stepping-B wait gating ECO on the release
 build's final lane, routed in a scratch design that holds every unchanged
 wire. Setup and hold of trial 3 are sign-off's, which fails only its
 routing check; the DRC column gives that check's markers, since the
 router's own count in the scratch design was 0 in both. Trial 5 passes the
 GDS XOR through M1 and V0 and the wire checks, and its sign-off (setup and
-hold in its row) is open on the routing check alone (runs/lane/stepb.rst).
+hold in its row) is open on the routing check alone. Trial 6 holds the
+unchanged wires near the changed nets as obstructions as well, so that the
+router applies the corner rule to them, and checks the spliced database
+with the router's checker. It passes sign-off (SIGNOFF PASS, setup and
+hold in its row) with no router marker (runs/lane/stepb.rst).
 
 Top route 7 is recorded in runs/pambiche/route7.rst: its hold ECO (eco 4)
 passed slack in every mode and corner at sign-off and failed the slew

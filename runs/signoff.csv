@@ -39,11 +39,11 @@ lane_b,excepted_endpoints,0
 lane_b,exceptions,4
 lane_b,hold_slack_ns,0.012355
 lane_b,period_ns,1
-lane_b,power_mw,93.5121
+lane_b,power_mw,93.512
 lane_b,setup_slack_ns,0.014853
 lane_b,synth_cells,60450
 lane_b,timed_endpoints,29062
-lane_b,wire_length_um,277073
+lane_b,wire_length_um,277072
 pambiche,bench_idle_end_ns,16168
 pambiche,bench_idle_start_ns,14168
 pambiche,bench_volume_cycles,2.12383e+06

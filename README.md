@@ -40,10 +40,10 @@ names its reason.
   stepb-rtl`), and their function sign-off passes on the patched RTL
   (runs/pambiche/stepb_function.rst). The lane's metal-only ECO (`make
   lane-stepb`) uses five spare gates, keeps every other wire, and passes
-  the GDS XOR through M1 and V0, the frozen check, equivalence with the
-  patched RTL's synthesis and timing. Its sign-off gives SIGNOFF OPEN: 29
-  checks pass and routing is open on five markers beside the new wires
-  (runs/lane/stepb.rst, signoff/pending). The top's ECO script is written and has not run, so
+  the GDS XOR through M1 and V0. Its sign-off (trial 6) gives SIGNOFF
+  PASS, 29 checks, setup +14.85 ps at SS and hold +12.36 ps at FF, with no
+  router marker (runs/lane/stepb.rst), and its views for the top are
+  built (`make pambiche-views-b`). The top's ECO script is written and has not run, so
   stepping B's top, its sign-off, hand-off and release 1.0 are open. On a
   throttled stream the lane wait gating saves 40.9% of the four lanes'
   power (runs/pambiche/idle_power_ab.rst).
