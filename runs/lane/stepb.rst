@@ -77,7 +77,9 @@ In trial 5 the router's markers went 61, 8, 15, 14, 12, 12, 1 and 0 in
 11 minutes. In trial 6 they went 63, 17, 25, 17, 17 and 0 in 7 minutes,
 with a peak of 11.3 GB in the last pass. Both routed 13 changed nets with
 27 landings, 5 of them new pin vias. Trial 6 (``make lane-stepb`` from
-stepping A's database, 17 minutes in all) printed these lines.
+stepping A's database, 17 minutes in all) printed the lines below. Make
+wrote its content stamp, and a second ``make lane-stepb`` kept the
+database and ran only the own checks.
 
 ::
 
