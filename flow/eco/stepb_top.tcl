@@ -49,19 +49,22 @@ set flag [eco_take SDFHx1 $x $y]
 set flag_n [[$flag findITerm QN] getNet]
 lassign [eco_center $flag] x y
 
-# A tapped net is routed again whole, so the copy is chosen for few pins
-# (10 um a pin) as well as for nearness
+# A tapped net keeps its wire and only gains a branch, so the copy with a pin
+# nearest the flag is taken, whatever its fanout
 set scale [$block getDbUnitsPerMicron]
 set best ""
 foreach net $reset_copies {
-  lassign [eco_center [[eco_driver $net] getInst]] cx cy
-  set cost [expr {abs($cx - $x) + abs($cy - $y) + 10 * $scale * [llength [$net getITerms]]}]
-  if {$best eq "" || $cost < [lindex $best 0]} {
-    set best [list $cost $net]
+  foreach iterm [$net getITerms] {
+    lassign [eco_center [$iterm getInst]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
   }
 }
 set reset_copy [lindex $best 1]
-utl::info FLW 978 "ECO: core reset taken from [$reset_copy getName] ([llength [$reset_copy getITerms]] pins), one of [llength $reset_copies] buffered copies."
+utl::info FLW 978 [format "ECO: core reset taken from %s (%d pins, one %.1f um from the flag), one of %d buffered copies." \
+  [$reset_copy getName] [llength [$reset_copy getITerms]] [expr {[lindex $best 0] / double($scale)}] [llength $reset_copies]]
 
 # flag = reset released and (overflow or (flag and not cleared)); a set
 # in the cycle of a clear leaves the flag set
