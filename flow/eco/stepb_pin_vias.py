@@ -123,13 +123,24 @@ for net in changed:
             pins.append(path)
         else:
             kept[owner.getNet().getName()].append(path)
-            moved.append(ports(path))
+            moved.append((owner.getNet().getName(), ports(path)))
+
+    # A patch on a via that moves to another net goes with it, because it
+    # holds that via's landing at the minimum area (lane trial 5: Min_Area on
+    # M2 at the spare input that gate_enable took over).
+    shapes = {id(path): ports(path) for path in pins + rest}
+    patches = []
+    for path in rest:
+        owner = next((name for name, via in moved if touch(shapes[id(path)], via)), None)
+        if owner is not None and any(step[0] == "rect" for step in path):
+            kept[owner].append(path)
+            patches.append(path)
+    rest = [path for path in rest if all(path is not patch for patch in patches)]
 
     # Paths over a pin that left the net, and then those that lead nowhere,
     # are taken up. A spare's tie runs on one M2 track over all of its
     # inputs, and kept whole it would short each input that the ECO takes.
-    shapes = {id(path): ports(path) for path in pins + rest}
-    over = [path for path in rest if any(touch(shapes[id(path)], via) for via in moved)]
+    over = [path for path in rest if any(touch(shapes[id(path)], via) for _, via in moved)]
     rest = [path for path in rest if all(path is not other for other in over)]
     taken += len(over)
     while True:

@@ -79,9 +79,45 @@ def m2_clear(x1, y1, x2, y2):
                    for box in m2_cells[column, row])
 
 
+# The router checks no corner spacing against a special wire, but it does
+# against an obstruction (lane trial 5: four Corner_Spacing markers on M3
+# between new line ends and held via pads on the next track). Near the
+# changed nets, each held shape from M2 up is therefore also an obstruction.
+# Boxes in line on one track are joined first, because every corner of an
+# obstruction counts, even one inside the net's own metal.
+def joined_boxes(boxes):
+    lines = collections.defaultdict(list)
+    for layer, x1, y1, x2, y2 in boxes:
+        if layer.getDirection() == "HORIZONTAL":
+            lines[layer, "x", y1, y2].append([x1, x2])
+        else:
+            lines[layer, "y", x1, x2].append([y1, y2])
+    for (layer, axis, low, high), spans in lines.items():
+        spans.sort()
+        merged = [spans[0]]
+        for start, end in spans[1:]:
+            if start <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], end)
+            else:
+                merged.append([start, end])
+        for start, end in merged:
+            yield (layer, start, low, end, high) if axis == "x" else (layer, low, start, high, end)
+
+
+NEAR = 5 * block.getDbUnitsPerMicron()
+pin_boxes = [iterm.getBBox() for name in changed for iterm in block.findNet(name).getITerms()]
+near = (min(box.xMin() for box in pin_boxes) - NEAR, min(box.yMin() for box in pin_boxes) - NEAR,
+        max(box.xMax() for box in pin_boxes) + NEAR, max(box.yMax() for box in pin_boxes) + NEAR)
+
+
+def is_near(x1, y1, x2, y2):
+    return x1 <= near[2] and near[0] <= x2 and y1 <= near[3] and near[1] <= y2
+
+
 held = 0
 widened = 0
 held_shapes = 0
+obstructions = 0
 changed_set = set(changed)
 for net in block.getNets():
     wire = net.getWire()
@@ -89,12 +125,19 @@ for net in block.getNets():
         continue
     margins = rule_margins(net)
     swire = odb.dbSWire_create(net, "ROUTED")
+    upper = []
     for layer, x1, y1, x2, y2 in wire_boxes(wire):
         margin = margins.get(layer.getName(), 0)
-        odb.dbSBox_create(swire, layer, x1 - margin, y1 - margin, x2 + margin, y2 + margin, "NONE")
+        box = (x1 - margin, y1 - margin, x2 + margin, y2 + margin)
+        odb.dbSBox_create(swire, layer, *box, "NONE")
         held_shapes += 1
         if layer.getName() == "M2":
-            index_box(x1 - margin, y1 - margin, x2 + margin, y2 + margin)
+            index_box(*box)
+        if layer.getType() == "ROUTING" and layer.getRoutingLevel() >= 2 and is_near(*box):
+            upper.append((layer, *box))
+    for layer, *box in joined_boxes(upper):
+        odb.dbObstruction_create(block, layer, *box)
+        obstructions += 1
     odb.dbWire_destroy(wire)
     net.setNonDefaultRule(None)
     net.setSpecial()
@@ -102,6 +145,8 @@ for net in block.getNets():
     widened += bool(margins)
 print(f"stepb_route: {held} nets held as special wires ({held_shapes} shapes), "
       f"{widened} of them widened by their spacing rule")
+print(f"stepb_route: {obstructions} obstructions from M2 up within {NEAR // block.getDbUnitsPerMicron()} um "
+      f"of the changed nets' pins")
 
 # Fill holds no signal pins, and without it pin access takes a third of the time.
 fill = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"]

@@ -10,7 +10,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wire_paths import encode, wire_paths
+from wire_paths import encode, wire_boxes, wire_paths
 
 results = os.environ["RESULTS_DIR"]
 reports = os.environ["REPORTS_DIR"]
@@ -54,3 +54,36 @@ print(f"stepb_splice: wires of {len(routed)} changed nets taken from the scratch
 design.evalTclString(f"check_antennas -report_file {reports}/6_0_eco_antennas.log")
 odb.write_db(block.getDb(), f"{results}/5_route.odb")
 shutil.copy(f"{results}/6_0_routed.sdc", f"{results}/5_route.sdc")
+
+# ----------------------------------------------------------------------------
+# Router check
+# ----------------------------------------------------------------------------
+
+# The scratch route sees the other nets as special wires and the kept shapes
+# as pins, so it misses some rules between them. The router's checker runs
+# again here on the spliced wires, every net a plain one, as in sign-off.
+with open(f"{results}/6_0_eco_nets.txt") as stream:
+    changed = [line.strip() for line in stream if line.strip()]
+scale = block.getDbUnitsPerMicron()
+boxes = [box for name in changed if block.findNet(name).getWire() is not None
+         for box in wire_boxes(block.findNet(name).getWire())]
+area = (min(box[1] for box in boxes) - scale, min(box[2] for box in boxes) - scale,
+        max(box[3] for box in boxes) + scale, max(box[4] for box in boxes) + scale)
+design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, area))}}} "
+                     f"-output_file {reports}/6_0_eco_check.rpt")
+
+markers = []
+with open(f"{reports}/6_0_eco_check.rpt") as stream:
+    for line in stream:
+        if line.startswith("violation type:"):
+            markers.append([line.split(":", 1)[1].strip()])
+        elif line.strip().startswith(("srcs:", "bbox")):
+            markers[-1].append(line.split(":" if "srcs" in line else "=", 1)[1].strip())
+found = [marker for marker in markers
+         if any(source.startswith("net:") and source[4:].replace("\\", "") in changed
+                for source in marker[1].split())]
+for kind, sources, where in found:
+    print(f"stepb_splice: {kind}: {sources} at {where}")
+print(f"stepb_splice: router check, {len(markers)} markers near the changed nets, {len(found)} on them")
+if found:
+    sys.exit(f"stepb_splice: {len(found)} markers on changed nets in {reports}/6_0_eco_check.rpt")
