@@ -729,11 +729,11 @@ a chain.
 Each change is built only from the spare kinds INV, NAND2, NOR2, AOI22 and the
 scan flip-flop SDFH, whose only output is QN. Every tapped register is an SDFH
 of stepping A, so its inverted output is taken where that saves a gate. The
-gate counts below are the plan's. The ECO scripts print the count that they
-build.
+ECO scripts print the count that they build and stop above 30.
 
-The lane wait gating takes five gates. The stepping-A enable net stays in
-place and feeds gate 4, and the clock gate's enable pin moves to gate 5.
+The lane wait gating takes five gates, built as planned. The stepping-A
+enable net stays in place and feeds gate 4, and the clock gate's enable pin
+moves to gate 5.
 
 =====  ======  =============================================================  ==================
 Gate   Kind    Inputs                                                         Output
@@ -745,24 +745,36 @@ Gate   Kind    Inputs                                                         Ou
 5      NOR2    gate 4, gate 3                                                 gate enable pin
 =====  ======  =============================================================  ==================
 
-The sticky overflow takes nine cells, the flip-flop included. The read data
-register's bit 5 holds its value unless a register is selected. In the
-stepping-A netlist the input that loads it carries the inverse of the OR of
-the bit-5 terms, so gates 8 and 9 remove ``status_hit`` from that inverse,
-and gate 9 takes the input's place.
+The sticky overflow takes nine cells, the flip-flop included. The flip-flop
+holds the flag itself, and its QN net, which already feeds the next scan
+input of its chain, carries the inverted flag. The reset is the core reset
+after the ``test_mode`` bypass of its synchroniser (``core_rst_n``), taken
+from the buffered copy that has a load nearest the flag (``net2912``).
 
-=====  ======  =============================================================  ==================
-Gate   Kind    Inputs                                                         Output
-=====  ======  =============================================================  ==================
-1      INV     flag QN                                                        flag
-2      AOI22   flag, ``status_write`` QN, flag, ``write_data[5]`` QN          keep_n
-3      NAND2   ``overflow_seen`` QN, gate 2                                   next
-4      NAND2   synchronised ``rst_n``, gate 3                                 d_n
-5      INV     gate 4                                                         flip-flop D
-6      SDFH    spare flip-flop on ``clk``, scan pins as stitched              flag QN
-7      NOR2    ``status_select`` QN, flag QN                                  status_hit
-8      INV     inverted bit-5 term input of the read data register            term
-9      NOR2    gate 8, gate 7                                                 new term input
-=====  ======  =============================================================  ==================
+The read data register's bit 5 (``u_core_regs.read_data[5]``) stores the
+read value itself. Its D net in stepping A (``_02873_``, driven by the AOI21
+``_12976_``) carries the OR of the bit-5 terms while a register is selected
+and the register's own value otherwise. That net is cut at the register,
+and gates 8 and 9 OR ``status_hit`` into it. No other bit-5 term can be 1
+while ``status_select`` is high, because the selects are exclusive.
+
+The table below lists the cells as the ECO built them. Each is a spare of
+stepping A that keeps its name and place. The clusters ``spare_core_regs_0``
+and ``spare_core_regs_1`` stand beside the core register block, and the
+others belong to the spare grid.
+
+=====  ==========================  =======  =================================================  ==================
+Gate   Spare instance              Cell     Inputs                                             Output
+=====  ==========================  =======  =================================================  ==================
+1      ``spare_core_regs_1_nor2``  NOR2x1   ``status_write`` QN, ``write_data[5]`` QN          clear
+2      ``spare_core_regs_0_nor2``  NOR2x1   flag QN, gate 1                                    keep
+3      ``spare_core_regs_0_inv``   INVx1    gate 2                                             keep_n
+4      ``spare_2_13_inv``          INVx1    ``core_rst_n`` (``net2912``)                       reset
+5      ``spare_2_14_aoi22``        AOI22x1  gate 4, gate 4, ``overflow_seen`` QN, gate 3       flip-flop D
+6      ``spare_core_regs_1_sdfh``  SDFHx1   D from gate 5, clock and scan pins as stitched     flag QN
+7      ``spare_0_14_nor2``         NOR2x1   ``status_select`` QN, flag QN                      status_hit
+8      ``spare_2_14_nor2``         NOR2x1   ``_02873_``, gate 7                                read_n
+9      ``spare_core_regs_1_inv``   INVx1    gate 8                                             read data bit-5 D
+=====  ==========================  =======  =================================================  ==================
 
 Both changes are well within the limit of 30 gates each.
