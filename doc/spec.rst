@@ -745,17 +745,20 @@ Gate   Kind    Inputs                                                         Ou
 5      NOR2    gate 4, gate 3                                                 gate enable pin
 =====  ======  =============================================================  ==================
 
-The sticky overflow takes nine cells, the flip-flop included. The flip-flop
-holds the flag itself, and its QN net, which already feeds the next scan
-input of its chain, carries the inverted flag. The reset is the core reset
-after the ``test_mode`` bypass of its synchroniser (``core_rst_n``), taken
-from the buffered copy that has a load nearest the flag (``net2912``).
+The sticky overflow takes eleven cells, the flip-flop included. The
+flip-flop holds the flag itself, and its QN net, which already feeds the next
+scan input of its chain, carries the inverted flag. The reset is the core
+reset after the ``test_mode`` bypass of its synchroniser (``core_rst_n``),
+taken from the buffered copy that has a load nearest the flag
+(``net2912``). Gates 5 and 6 only delay the ``overflow_seen`` input, because
+the flag's flip-flop is clocked about 65 ps after ``overflow_seen`` at the
+fast corner, which left no hold margin through the AOI22 alone.
 
 The read data register's bit 5 (``u_core_regs.read_data[5]``) stores the
 read value itself. Its D net in stepping A (``_02873_``, driven by the AOI21
 ``_12976_``) carries the OR of the bit-5 terms while a register is selected
 and the register's own value otherwise. That net is cut at the register,
-and gates 8 and 9 OR ``status_hit`` into it. No other bit-5 term can be 1
+and gates 10 and 11 OR ``status_hit`` into it. No other bit-5 term can be 1
 while ``status_select`` is high, because the selects are exclusive.
 
 The table below lists the cells as the ECO built them. Each is a spare of
@@ -770,11 +773,13 @@ Gate   Spare instance              Cell     Inputs                              
 2      ``spare_core_regs_0_nor2``  NOR2x1   flag QN, gate 1                                    keep
 3      ``spare_core_regs_0_inv``   INVx1    gate 2                                             keep_n
 4      ``spare_2_13_inv``          INVx1    ``core_rst_n`` (``net2912``)                       reset
-5      ``spare_2_14_aoi22``        AOI22x1  gate 4, gate 4, ``overflow_seen`` QN, gate 3       flip-flop D
-6      ``spare_core_regs_1_sdfh``  SDFHx1   D from gate 5, clock and scan pins as stitched     flag QN
-7      ``spare_0_14_nor2``         NOR2x1   ``status_select`` QN, flag QN                      status_hit
-8      ``spare_2_14_nor2``         NOR2x1   ``_02873_``, gate 7                                read_n
-9      ``spare_core_regs_1_inv``   INVx1    gate 8                                             read data bit-5 D
+5      ``spare_3_13_inv``          INVx1    ``overflow_seen`` QN                               overflow
+6      ``spare_2_14_inv``          INVx1    gate 5                                             overflow_n
+7      ``spare_2_14_aoi22``        AOI22x1  gate 4, gate 4, gate 6, gate 3                     flip-flop D
+8      ``spare_core_regs_1_sdfh``  SDFHx1   D from gate 7, clock and scan pins as stitched     flag QN
+9      ``spare_0_14_nor2``         NOR2x1   ``status_select`` QN, flag QN                      status_hit
+10     ``spare_2_14_nor2``         NOR2x1   ``_02873_``, gate 9                                read_n
+11     ``spare_core_regs_1_inv``   INVx1    gate 10                                            read data bit-5 D
 =====  ==========================  =======  =================================================  ==================
 
 Both changes are well within the limit of 30 gates each.

@@ -72,8 +72,14 @@ set clear        [eco_gate NOR2x1 stepb_ovf_clear [dict create A $write_n B $dat
 set keep         [eco_gate NOR2x1 stepb_ovf_keep [dict create A $flag_n B $clear]]
 set keep_n       [eco_gate INVx1 stepb_ovf_keep_n [dict create A $keep]]
 set reset        [eco_gate INVx1 stepb_ovf_reset [dict create A $reset_copy] [list [$flag findITerm D]]]
+
+# The flag's flop is clocked about 65 ps after overflow_seen at FF, and
+# through the AOI22 alone the path kept +0.005 ps of hold (run 4's
+# sign-off). Two spare inverters delay the overflow input.
+set overflow_delayed [eco_gate INVx1 stepb_ovf_delayed [dict create A $overflow_n]]
+set overflow_late_n  [eco_gate INVx1 stepb_ovf_late_n [dict create A $overflow_delayed] [list [$flag findITerm D]]]
 set flag_next    [eco_gate AOI22x1 stepb_ovf_next \
-                    [dict create A1 $reset A2 $reset B1 $overflow_n B2 $keep_n] [list [$flag findITerm D]]]
+                    [dict create A1 $reset A2 $reset B1 $overflow_late_n B2 $keep_n] [list [$flag findITerm D]]]
 eco_connect [$flag findITerm D] $flag_next
 
 # ----------------------------------------------------------------------------
