@@ -299,9 +299,9 @@ says so.
      - The top change cuts the input of the read data register's bit 5 and
        inserts the selected flag. Only a STATUS access can change bit 5, so
        reads of every other register are unchanged.
-     - the ECO script's gate count; equivalence of the stepping-B top with
-       its patched RTL. Open: equivalence waits for the ECO database, and
-       the specification's gate list differs from the script's (B3).
+     - the ECO script's gate count (11 cells); equivalence of the
+       stepping-B top with its patched RTL, which passes in its sign-off
+       (runs/pambiche/stepb.rst).
    * - S4
      - A window round takes 4 x 259 = 1,036 stream cycles against 1,024
        lane cycles, so no lane waits in steady streaming, and the workload
@@ -355,8 +355,10 @@ says so.
      - minor
      - Write the built gate list, the cut net and the reset tap into
        section 9.3.
-     - Open, waits for the ECO scripts: the stepping-B spare map against
-       section 9.3; equivalence.
+     - Section 9.3 lists the eleven spares as built, with the cut net
+       ``_02873_`` and the reset tap ``net2912``. The stepping-B spare map
+       takes exactly those eleven, and equivalence passes
+       (runs/pambiche/stepb.rst).
    * - B4
      - The stepping-B lane gate is no longer forced open while the lane's
        reset is asserted, as the specification's section 5 still said. A lane that waits with

@@ -254,9 +254,12 @@ block's port registers. A chip flow without it must replace
 10. Open items
 ==============
 
-- Stepping B's databases are not built yet, so its XOR, spare-cell map,
-  hand-off, sign-off and idle power have not run, and the gate count of
-  each change is still to be recorded. Stepping B's idle power was taken
+- Stepping B's top is built on the lane's stepping-B database, and its XOR
+  and spare-cell map pass, with the gates of section 9.3 of the
+  specification (*Top level, stepping-B sticky overflow ECO and
+  sign-off*). Its sign-off has not run the DRC deck and is open on the
+  partitions' own runs, and its hand-off and idle power have not run.
+  Stepping B's idle power was taken
   on its lane ECO database with stepping A's top in place of its own
   (*Idle power of both steppings, and the lane wait gating throttled*). The hand-off rules were run once on
   links to stepping A's databases (*Hand-off views of stepping A*, section

@@ -86,6 +86,11 @@ top      route 8      GDS                      +29.9    0         +4.8     0    
 top      eco 5        ECO, stopped in DRT      n/a      n/a       n/a      n/a            n/a    n/a
 top      eco 6        ECO, sign-off            +31.7    0         +9.3     0              0      2,387.5
 top      eco 7        ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
+top      stepb 1      ECO, route stopped       n/a      n/a       n/a      n/a            2      n/a
+top      stepb 2      ECO, sign-off fails      n/a      n/a       n/a      n/a            9      n/a
+top      stepb 3      ECO, stopped at splice   n/a      n/a       n/a      n/a            2      n/a
+top      stepb 4      ECO, sign-off, no DRC    +43.8    0         +0.0     n/a            0      2,387.9
+top      stepb 5      ECO, sign-off, no DRC    +43.8    0         +8.7     n/a            0      2,387.9
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -185,3 +190,12 @@ again; eco 6 routed the whole top again and failed the clock slew limit at
 nine pins and the IR check on stale bump points; eco 7 adds a buffer on
 the long clock branch. Setup and hold of eco 6 and eco 7 are sign-off's.
 
+Top stepb 1 to 5 are the stepping-B sticky overflow ECO on the top's final
+database, routed in a scratch design that holds every unchanged wire
+(runs/pambiche/stepb.rst). The DRC column gives the scratch router's
+markers for run 1, the sign-off routing check's for run 2 and the splice's
+router check for run 3. Run 2's sign-off was stopped once its routing check
+had failed, so it gave no slack figures. Setup and hold of runs 4 and 5 are
+sign-off's (SS setup, FF hold), from runs that left out the DRC deck. Run 4's
+hold, +0.005 ps from ``overflow_seen`` to the flag, led to run 5's two
+delay inverters.

@@ -60,3 +60,19 @@ pambiche,setup_slack_ns,0.043802
 pambiche,synth_cells,10349
 pambiche,timed_endpoints,11634
 pambiche,wire_length_um,208098
+pambiche_b,bench_idle_end_ns,16168
+pambiche_b,bench_idle_start_ns,14168
+pambiche_b,bench_volume_cycles,2.12383e+06
+pambiche_b,cell_area_um2,2387.93
+pambiche_b,core_area_um2,110761
+pambiche_b,die_area_um2,111521
+pambiche_b,excepted_endpoints,1146
+pambiche_b,exceptions,20
+pambiche_b,hold_slack_ns,0.008732
+pambiche_b,max_delays_ns,6
+pambiche_b,period_ns,1
+pambiche_b,power_mw,11.5364
+pambiche_b,setup_slack_ns,0.043802
+pambiche_b,synth_cells,10339
+pambiche_b,timed_endpoints,11636
+pambiche_b,wire_length_um,208306

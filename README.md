@@ -43,8 +43,13 @@ names its reason.
   the GDS XOR through M1 and V0, the frozen check, equivalence with the
   patched RTL's synthesis and timing. Its sign-off gives SIGNOFF OPEN: 29
   checks pass and routing is open on five markers beside the new wires
-  (runs/lane/stepb.rst, signoff/pending). The top's ECO script is written and has not run, so
-  stepping B's top, its sign-off, hand-off and release 1.0 are open. On a
+  (runs/lane/stepb.rst, signoff/pending). The top's metal-only ECO (`make
+  pambiche-stepb`) builds the sticky overflow from eleven spare cells,
+  keeps every other wire and passes the GDS XOR and its own checks. Its
+  sign-off without the DRC deck passes 28 checks (setup +43.8 ps, hold
+  +8.7 ps) and fails levels, because the partitions' own runs are not in
+  its build (runs/pambiche/stepb.rst, signoff/pending). Stepping B's DRC,
+  hand-off and release 1.0 are open. On a
   throttled stream the lane wait gating saves 40.9% of the four lanes'
   power (runs/pambiche/idle_power_ab.rst).
 - The lane is 2.5 times the planned size (about 56,000 logic cells against
