@@ -43,8 +43,15 @@ names its reason.
   the GDS XOR through M1 and V0. Its sign-off (trial 6) gives SIGNOFF
   PASS, 29 checks, setup +14.85 ps at SS and hold +12.36 ps at FF, with no
   router marker (runs/lane/stepb.rst), and its views for the top are
-  built (`make pambiche-views-b`). The top's ECO script is written and has not run, so
-  stepping B's top, its sign-off, hand-off and release 1.0 are open. On a
+  built (`make pambiche-views-b`). The top's metal-only ECO (`make
+  pambiche-stepb`) builds the sticky overflow from eleven spare cells,
+  keeps every other wire and passes the GDS XOR and its own checks. It ran
+  on the lane's trial-5 database, before the lane's routing fix. Its
+  sign-off without the DRC deck passes 28 checks (setup +43.8 ps, hold
+  +8.7 ps) and fails levels, because the partitions' own runs are not in
+  its build (runs/pambiche/stepb.rst, signoff/pending). The stepping-B
+  top's DRC, flat timing, scan shift, idle power, hand-off and release 1.0
+  are open. On a
   throttled stream the lane wait gating saves 40.9% of the four lanes'
   power (runs/pambiche/idle_power_ab.rst).
 - The lane is 2.5 times the planned size (about 56,000 logic cells against
