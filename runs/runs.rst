@@ -92,6 +92,11 @@ top      stepb 2      ECO, sign-off fails      n/a      n/a       n/a      n/a  
 top      stepb 3      ECO, stopped at splice   n/a      n/a       n/a      n/a            2      n/a
 top      stepb 4      ECO, sign-off, no DRC    +43.8    0         +0.0     n/a            0      2,387.9
 top      stepb 5      ECO, sign-off, no DRC    +43.8    0         +8.7     n/a            0      2,387.9
+lane     clean 2a     ECO, killed (memory)     n/a      n/a       n/a      n/a            n/a    n/a
+lane     clean 2      vt, sign-off             +14.9    0         +12.4    0              0      8,903.0
+accum    clean 2      vt, sign-off             +3.4     0         +7.3     0              0      1,993.1
+top      clean 2      ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
+top      stepb 6      ECO, own checks          n/a      n/a       n/a      n/a            0      n/a
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -204,3 +209,11 @@ had failed, so it gave no slack figures. Setup and hold of runs 4 and 5 are
 sign-off's (SS setup, FF hold), from runs that left out the DRC deck. Run 4's
 hold, +0.005 ps from ``overflow_seen`` to the flag, led to run 5's two
 delay inverters.
+
+Clean 2 is the uninterrupted ``make signoff`` of stepping A at e1bb1a7
+(runs/clean_build2.rst). Its first start (clean 2a) was killed for memory
+in the lane's ECO route while other runs filled the machine; the second
+start passed every step, and every level repeated the figures of clean 1
+and top eco 7. Top stepb 6 is the top's sticky overflow ECO run again on
+the lane's trial 6; its own checks pass and its sign-off was not run
+(runs/pambiche/stepb.rst).

@@ -13,16 +13,13 @@ AXI4-Stream. The block is implemented in ASAP7 at 1.0 GHz.
 
 ## Status
 
-Every level passes sign-off (SIGNOFF PASS) in the first build from an empty
-build folder (runs/clean_build1.rst): the lane and the accumulation
-partition from `make signoff` at f3f59fa, and the top from its second hold
-ECO at 56d9437 on the same partition databases. Every own check passes on
-those databases. The design is still **not signed off** as a whole,
-because that build was not one uninterrupted `make signoff`: the top's
-hold ECO stopped at DRT-1231 and its first sign-off failed the clock slew
-limit, and both fixes were run by hand before they were committed. The RTL
-froze at 2c529d2 (specification, section 1.3), and every change since
-names its reason.
+Stepping A is signed off. One uninterrupted `make signoff` at e1bb1a7,
+from an empty build folder, built every level to GDS with its ECOs and
+gave SIGNOFF PASS at the lane, the accumulation partition and the top,
+with every own check passing (runs/clean_build2.rst). Stepping B is not
+signed off yet: the lane's stepping-B ECO signs off, and the top's has
+passed its own checks without a sign-off run. The RTL froze at 2c529d2
+(specification, section 1.3), and every change since names its reason.
 
 - All bench runs pass on the RTL. Coverage and mutants pass at every level.
   A full 512-tile volume at RTL takes 2,123,829 cycles. The four control
@@ -30,12 +27,12 @@ names its reason.
   (runs/pambiche/mutants.rst), and the bench catches both mutants that
   carry partial sums into the next volume (`make mutant-r15`).
 - Lane (route 4 with ECO 3 and a Vt swap) and accumulation partition
-  (route 5 on its third floorplan at 46.1%, with its ECO and Vt swap) came
-  out of the clean build with exactly their recorded figures.
+  (route 5 on its third floorplan at 46.1%, with its ECO and Vt swap)
+  signed off with 29 checks each in the clean build.
 - Top route 8 is laid out on the partitions' final views in 409 x 272.667
   um (111,521 um2). Its hold ECO routes the whole top again and hangs one
-  far clock branch on a new buffer. SIGNOFF PASS, 29 checks, setup +43.8 ps
-  at SS, hold +8.7 ps at FF, IR drop 0.59% / 0.72%.
+  far clock branch on a new buffer. SIGNOFF PASS, 30 checks, setup +43.8 ps
+  at SS, hold +8.7 ps at FF, IR drop 0.72% on the worst rail.
 - Stepping B: both changes are RTL and bench patches in `eco/` (`make
   stepb-rtl`), and their function sign-off passes on the patched RTL
   (runs/pambiche/stepb_function.rst). The lane's metal-only ECO (`make
@@ -44,13 +41,15 @@ names its reason.
   PASS, 29 checks, setup +14.85 ps at SS and hold +12.36 ps at FF, with no
   router marker (runs/lane/stepb.rst), and its views for the top are
   built (`make pambiche-views-b`). The top's metal-only ECO (`make
-  pambiche-stepb`) builds the sticky overflow from eleven spare cells,
-  keeps every other wire and passes the GDS XOR and its own checks. It ran
-  on the lane's trial-5 database, before the lane's routing fix. Its
-  sign-off without the DRC deck passes 28 checks (setup +43.8 ps, hold
-  +8.7 ps) and fails levels, because the partitions' own runs are not in
-  its build (runs/pambiche/stepb.rst, signoff/pending). The stepping-B
-  top's DRC, flat timing, scan shift, idle power, hand-off and release 1.0
+  pambiche-stepb`) builds the sticky overflow from eleven spare cells and
+  keeps every other wire. Run 6, on the lane's trial 6, passes the wire,
+  joins and spacing checks, and with it stepping B's flat timing (4 of 4
+  runs, setup +14.9 ps, hold +7.3 ps between registers) and scan shift
+  pass. Its sign-off has not run; run 5 on trial 5 passed 28 checks without
+  the DRC deck and failed levels, because the partitions' own runs were not
+  in its build (runs/pambiche/stepb.rst, signoff/pending). `make signoff`
+  now builds and signs off both steppings, but has not yet run so. The
+  stepping-B top's sign-off, the hand-off of stepping B and release 1.0
   are open. On a
   throttled stream the lane wait gating saves 40.9% of the four lanes'
   power (runs/pambiche/idle_power_ab.rst).
@@ -60,29 +59,30 @@ names its reason.
 
 ## Targets and measured results
 
-Each figure comes from the first clean build (runs/clean_build1.rst): the
-partitions from `make signoff` at f3f59fa, the top from its second hold ECO
-at 56d9437 on the same partition databases. "est." marks figures that rest
-on the typical-only macro model or on planned loads.
+Each figure comes from one uninterrupted `make signoff` at e1bb1a7 from an
+empty build folder (runs/clean_build2.rst), which builds stepping A. "est."
+marks figures that rest on the typical-only macro model or on planned
+loads.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Volume time, 64 x 64 x 128 voxels, 16 origins | at most 2.6 M cycles | 2,123,829 (full volume at RTL, against 2.1238 M projected by the workload run) | `make full-volume`, clean build (f3f59fa) |
-| Setup at SS with 5% OCV | 0 at sign-off | lane +14.9 ps, accum +3.4 ps, top +43.8 ps | sign-off, clean build (lane and accum f3f59fa, top 56d9437) |
-| Hold at FF | >= 0 at sign-off | lane +12.4 ps, accum +7.3 ps, top +8.7 ps | sign-off, clean build (f3f59fa, 56d9437) |
-| Flat timing between registers | >= 0 | setup +14.9 ps at SS, hold +7.3 ps at FF (functional), shift hold +13.7 ps at FF | `scripts/flat_timing.py`, clean build (56d9437) |
-| SLVT share | at most 35% | lane 19.2%, accum 10.8%, top 2.8% | `make LEVEL-figures`, clean build (f3f59fa, 56d9437) |
-| Static IR drop, partitions | at most 0.6% each | lane 0.419%, accum 0.534% | sign-off, clean build (f3f59fa) |
-| Static IR drop, top | at most 1.4% | VDD 0.59%, VSS 0.72% | sign-off, clean build (56d9437) |
-| Idle power against full load | at most 15% | 13.5% (24.149 of 178.377 mW) | `make idle-power`, clean build (56d9437) |
-| Spare cells | at least 2% of cell area, each kind within 20 um | lane 3.12%, 9.2 um; accum 2.44%, 11.5 um; top 14.37%, 19.0 um | `make LEVEL-spares`, clean build (f3f59fa, 56d9437) |
-| Lane starting utilization | 54% | 54.0% (136.944 x 126.360 um, 17,304 um2 against the outline goal of 17,400) | clean build (f3f59fa) |
-| Accum starting utilization | 46% | 46.1% (99.792 x 81.810 um, 8,164 um2 against the outline goal of 8,300) | clean build (f3f59fa) |
-| Top outline | 1.5:1 | 409 x 272.667 um (1.500:1, 111,521 um2 against the outline goal of 114,300) | clean build (f3f59fa) |
-| Channels between partitions | at most 12 um | 6.3 um between columns, 6.5 um between rows | top floorplan, clean build (f3f59fa) |
-| Routing | no violation | every level 0 router violations; DRC and LVS pass at every level | sign-off, clean build (f3f59fa, 56d9437) |
-| Placed cells, all levels | about 118,000 (estimate) | 293,559 (4 x 65,379 lane, 14,333 accum, 17,710 top) | clean build |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), accum SIGNOFF PASS (29 checks), top SIGNOFF PASS (29 checks) | sign-off, clean build (f3f59fa, 56d9437) |
+| Volume time, 64 x 64 x 128 voxels, 16 origins | at most 2.6 M cycles | 2,123,829 (full volume at RTL, against 2,123,828 projected by the workload run) | `make full-volume`, clean build 2 (e1bb1a7) |
+| Setup at SS with 5% OCV | 0 at sign-off | lane +14.85 ps, accum +3.41 ps, top +43.80 ps | sign-off, clean build 2 (e1bb1a7) |
+| Hold at FF | >= 0 at sign-off | lane +12.36 ps, accum +7.31 ps, top +8.74 ps | sign-off, clean build 2 (e1bb1a7) |
+| Flat timing between registers | >= 0 | setup +14.9 ps at SS, hold +7.3 ps at FF (functional), shift hold +13.7 ps at FF | `scripts/flat_timing.py`, clean build 2 (e1bb1a7) |
+| SLVT share | at most 35% | lane 19.2%, accum 10.8%, top 2.8% | `make LEVEL-figures`, clean build 2 (e1bb1a7) |
+| Static IR drop, partitions | at most 0.6% each | lane 0.419%, accum 0.534% | sign-off, clean build 2 (e1bb1a7) |
+| Static IR drop, top | at most 1.4% | VDD 0.59%, VSS 0.72% (est.: register-file power from Liberty) | sign-off, clean build 2 (e1bb1a7) |
+| Idle power against full load | at most 15% | 13.5% (24.149 of 178.355 mW) | `make idle-power`, clean build 2 (e1bb1a7) |
+| Spare cells | at least 2% of cell area, each kind within 20 um | lane 3.12%, 9.2 um; accum 2.44%, 11.5 um; top 14.37%, 19.0 um | `make LEVEL-spares`, clean build 2 (e1bb1a7) |
+| Lane starting utilization | 54% | 54.0% (136.944 x 126.360 um, 17,304 um2 against the outline goal of 17,400) | sign-off, clean build 2 (e1bb1a7) |
+| Accum starting utilization | 46% | 46.1% (99.792 x 81.810 um, 8,164 um2 against the outline goal of 8,300) | sign-off, clean build 2 (e1bb1a7) |
+| Top outline | 1.5:1 | 409 x 272.667 um (1.500:1, 111,521 um2 against the outline goal of 114,300) | sign-off, clean build 2 (e1bb1a7) |
+| Channels between partitions | at most 12 um | 6.3 um between columns, 6.5 um between rows | top floorplan, clean build 2 (e1bb1a7) |
+| Routing | no violation | every level 0 router violations; DRC and LVS pass at every level | sign-off, clean build 2 (e1bb1a7) |
+| Placed cells, all levels | about 118,000 (estimate) | 293,559 (4 x 65,379 lane, 14,333 accum, 17,710 top) | `make LEVEL-figures`, clean build 2 (e1bb1a7) |
+| Sign-off, stepping A | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), accum SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | `make signoff`, clean build 2 (e1bb1a7) |
+| Sign-off, stepping B | SIGNOFF PASS at every level | lane_b SIGNOFF PASS (29 checks, trial 6); pambiche_b not run on run 6 (run 5: 28 checks pass without DRC, levels fails) | runs/lane/stepb.rst, runs/pambiche/stepb.rst (1b2de43) |
 
 ## Repository
 
