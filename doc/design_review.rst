@@ -289,8 +289,10 @@ says so.
        The lane's ECO routes its 13 changed nets in a scratch design that
        holds every other wire, and all 63,985 unchanged nets, the clock
        nets included, keep every wire step, and the lane's stepping-B
-       sign-off passes with no router marker (trial 6). Open: flat timing
-       of stepping B has not run (runs/lane/stepb.rst).
+       sign-off passes with no router marker (trial 6). The top's run 6
+       keeps all 16,455 unchanged nets, and flat timing of stepping B
+       passes 4 of 4 runs with the same register-to-register slack as
+       stepping A (runs/pambiche/stepb.rst).
    * - S3
      - Bit 5 is constant 0 in every register term of stepping A, so
        synthesis left the read data register's bit 5 without a STATUS input,
@@ -372,5 +374,6 @@ says so.
        gates.
      - four-state Icarus run of the control outputs after reset on the
        patched RTL; bench run ``test=saturate`` asserts ``rst_n`` with all
-       four lanes waiting. Open: no volume is compared after such a reset,
-       and no gate-level run of stepping B has been made.
+       four lanes waiting; the sign-off's gate simulation of the bench on
+       the lane's stepping-B netlist (trial 6) and on the top's (run 5).
+       Open: no volume is compared after such a reset.

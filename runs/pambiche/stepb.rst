@@ -247,15 +247,53 @@ as open (SIGNOFF PARTIAL).
            fail accum: no run of its own has judged this GDS; see 'signoff help levels'
    SIGNOFF FAIL pambiche_b (not signed off): 28 passed; failed: levels; not applicable: antenna, rebuilt, faults, record; not run: drc
 
-6. Not done
+6. Run 6 on the lane's trial 6
+==============================
+
+Run 6 is ``make pambiche-stepb`` again, at commit 1b2de43, in the same
+build folder after the lane's trial 6 (the lane's database with its
+routing markers cleared) and its views had replaced trial 5's. It made the
+same edit as run 5, with 11 spare cells, and routed the 23 changed nets
+clean. Its own checks pass, and so do the stepping-B runs of flat timing
+and scan shift on run 6 with the lane's trial 6 and the accumulation
+partition's final database. Its sign-off was not run.
+
+::
+
+   [INFO FLW-0995] ECO: 11 spare cells used (1 SDFHx1, 4 NOR2x1, 5 INVx1, 1 AOI22x1).
+   stepb_route: 23 changed nets routed clean
+   stepb_splice: router check, 25 markers near the changed nets, 0 on them
+   unchanged nets that differ: 0
+   PASS: every changed net is joined and clear of the clock nets' spacing rule
+   flat timing, stepping B: 4 of 4 runs pass
+
+The table compares flat timing between registers of both steppings, each
+with its own partitions' netlists and parasitics.
+
+==============================  ====================  ====================
+Flat timing, registers          Stepping A (clean 2)  Stepping B (run 6)
+==============================  ====================  ====================
+func setup at SS                +14.9 ps              +14.9 ps
+func hold at FF                 +7.3 ps               +7.3 ps
+shift hold at FF                +13.7 ps              +13.5 ps
+==============================  ====================  ====================
+
+The scan shift simulation passed through every chain of the stepping-B
+lane (6,845 scan flip-flops) and of the stepping-B top with its partitions
+(``make lane-scan-shift-b pambiche-scan-shift-b``, 32,284 scan flip-flops, 1,439 s
+in Icarus).
+
+7. Not done
 ===========
 
 The DRC deck was not run to its end on any stepping-B top (section 5), and
 no run with every check has a verdict. Runs 4 and 5 were not held to the
 partitions' own runs, so their power and IR drop leave out the partitions.
-Flat timing (``scripts/flat_timing.py``), the scan shift simulation and the
-idle power of stepping B's top were not run. The top was built on the
-lane's trial 5, and the lane's later fix of its routing markers (trial 6,
-in the lane's own build) is not in this top's GDS, so the top's ECO must
-run again on the lane's final stepping-B database, whose views replace
-trial 5's.
+Run 6, on the lane's final stepping-B database, has its own checks, flat
+timing and scan shift, but no sign-off, so stepping B's top is not signed
+off. Its sign-off comes with ``make signoff``, which now builds both
+steppings and runs the partitions' own sign-off in the same build folder,
+as the levels check needs. ``make idle-power-ab`` with stepping B's own
+top was started on run 6 but had not finished when this record was
+written, so stepping B's idle power still stands on stepping A's top
+(*Idle power of both steppings, and the lane wait gating throttled*).
