@@ -96,7 +96,7 @@ lane     clean 2a     ECO, killed (memory)     n/a      n/a       n/a      n/a  
 lane     clean 2      vt, sign-off             +14.9    0         +12.4    0              0      8,903.0
 accum    clean 2      vt, sign-off             +3.4     0         +7.3     0              0      1,993.1
 top      clean 2      ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
-top      stepb 6      ECO, own checks          n/a      n/a       n/a      n/a            0      n/a
+top      stepb 6      ECO, sign-off, no DRC    +43.8    0         +8.7     n/a            0      2,387.9
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -215,5 +215,5 @@ Clean 2 is the uninterrupted ``make signoff`` of stepping A at e1bb1a7
 in the lane's ECO route while other runs filled the machine; the second
 start passed every step, and every level repeated the figures of clean 1
 and top eco 7. Top stepb 6 is the top's sticky overflow ECO run again on
-the lane's trial 6; its own checks pass and its sign-off was not run
-(runs/pambiche/stepb.rst).
+the lane's trial 6; its own checks pass, and a sign-off without DRC and
+the RTL-level checks passed 24 checks (runs/pambiche/stepb.rst).

@@ -256,7 +256,9 @@ routing markers cleared) and its views had replaced trial 5's. It made the
 same edit as run 5, with 11 spare cells, and routed the 23 changed nets
 clean. Its own checks pass, and so do the stepping-B runs of flat timing
 and scan shift on run 6 with the lane's trial 6 and the accumulation
-partition's final database. Its sign-off was not run.
+partition's final database. Its sign-off ran without the DRC deck and
+without the RTL-level checks that run 5 had passed on the same patched RTL
+(bench, coverage, mutants).
 
 ::
 
@@ -266,6 +268,23 @@ partition's final database. Its sign-off was not run.
    unchanged nets that differ: 0
    PASS: every changed net is joined and clear of the clock nets' spacing rule
    flat timing, stepping B: 4 of 4 runs pass
+
+``signoff run signoff/pambiche_b.toml --only`` with every check but drc,
+bench, coverage and mutants, ``-j 12 --out build/signoff/pambiche_b6``
+(14 minutes), passed 24 checks, among them equivalence, rtl, frozen,
+gate simulation (24 of 24), routing, LVS, slack, electrical and IR drop.
+Levels is open on the pending row, and goals could not run, because its
+volume-time goal takes the figure that the bench measures, which this run
+left out. Setup is +43.80 ps at SS and hold +8.73 ps at FF.
+
+::
+
+   PASS  equiv        6 of 6 items passed, 161 s
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   ERROR goals        1 of 2 items passed, 0 s
+           error bench_volume_cycles: this run measured no figure bench_volume_cycles; ...
+   SIGNOFF FAIL pambiche_b (not signed off): 24 passed; failed: goals; open: levels; not applicable: antenna; not run: bench, coverage, mutants, drc, rebuilt, faults, record
 
 The table compares flat timing between registers of both steppings, each
 with its own partitions' netlists and parasitics.
@@ -290,8 +309,8 @@ The DRC deck was not run to its end on any stepping-B top (section 5), and
 no run with every check has a verdict. Runs 4 and 5 were not held to the
 partitions' own runs, so their power and IR drop leave out the partitions.
 Run 6, on the lane's final stepping-B database, has its own checks, flat
-timing and scan shift, but no sign-off, so stepping B's top is not signed
-off. Its sign-off comes with ``make signoff``, which now builds both
+timing, scan shift and a sign-off without DRC and the RTL-level checks, so
+stepping B's top is not signed off. Its sign-off comes with ``make signoff``, which now builds both
 steppings and runs the partitions' own sign-off in the same build folder,
 as the levels check needs. ``make idle-power-ab`` with stepping B's own
 top was started on run 6 but had not finished when this record was

@@ -45,9 +45,11 @@ passed its own checks without a sign-off run. The RTL froze at 2c529d2
   keeps every other wire. Run 6, on the lane's trial 6, passes the wire,
   joins and spacing checks, and with it stepping B's flat timing (4 of 4
   runs, setup +14.9 ps, hold +7.3 ps between registers) and scan shift
-  pass. Its sign-off has not run; run 5 on trial 5 passed 28 checks without
-  the DRC deck and failed levels, because the partitions' own runs were not
-  in its build (runs/pambiche/stepb.rst, signoff/pending). `make signoff`
+  pass. Its sign-off without the DRC deck and the RTL-level checks passes
+  24 checks (equivalence, frozen, routing, LVS, slack at +43.8 ps setup and
+  +8.7 ps hold); levels is open, because the partitions' own runs were not
+  in its build, and goals could not run without the bench
+  (runs/pambiche/stepb.rst, signoff/pending). `make signoff`
   now builds and signs off both steppings, but has not yet run so. The
   stepping-B top's sign-off, the hand-off of stepping B and release 1.0
   are open. On a
@@ -82,7 +84,7 @@ loads.
 | Routing | no violation | every level 0 router violations; DRC and LVS pass at every level | sign-off, clean build 2 (e1bb1a7) |
 | Placed cells, all levels | about 118,000 (estimate) | 293,559 (4 x 65,379 lane, 14,333 accum, 17,710 top) | `make LEVEL-figures`, clean build 2 (e1bb1a7) |
 | Sign-off, stepping A | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), accum SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | `make signoff`, clean build 2 (e1bb1a7) |
-| Sign-off, stepping B | SIGNOFF PASS at every level | lane_b SIGNOFF PASS (29 checks, trial 6); pambiche_b not run on run 6 (run 5: 28 checks pass without DRC, levels fails) | runs/lane/stepb.rst, runs/pambiche/stepb.rst (1b2de43) |
+| Sign-off, stepping B | SIGNOFF PASS at every level | lane_b SIGNOFF PASS (29 checks, trial 6); pambiche_b not signed off (run 6: 24 checks pass without DRC and the RTL-level checks, levels open) | runs/lane/stepb.rst, runs/pambiche/stepb.rst (1b2de43) |
 
 ## Repository
 
