@@ -56,10 +56,11 @@ pclk       100 MHz      APB clock, also in scan shift
 =========  ===========  ==================================================
 
 The block's own tree starts at the ``clk`` pin. On stepping A the clock
-latency from the pin to the top's registers is 276.9 to 379.3 ps at SS and
-176.4 to 264.8 ps at FF (``make pambiche-figures`` on top route 6 with its
-hold ECO, recorded in *Top level, route 6 on the partitions' final views,
-sign-off and ECO*, section 7). The chip's clock tree must be balanced
+latency from the pin to the top's registers is 274.1 to 402.0 ps at SS (mean
+347.7 ps) and 178.5 to 280.4 ps at FF (mean 235.3 ps), from ``make
+pambiche-figures`` on the top's final database in the second clean build
+(*Uninterrupted clean make signoff of stepping A*). Stepping B keeps every
+clock wire and buffer of stepping A. The chip's clock tree must be balanced
 against these figures, since every port budget in section 4 counts from the
 block's registers.
 
@@ -89,10 +90,10 @@ scan_in, scan_out  clk     func       200 ps
 scan_in, scan_out  clk     shift      2.0 ns
 =================  ======  =========  =======================================
 
-Within these budgets, stepping A's top meets setup with +6.6 ps at SS (from
-``s_axis_tvalid``) and hold with +7.9 ps at FF, in both modes and at every
-corner (sign-off of top route 6 with its hold ECO, in the same record,
-section 6).
+Within these budgets every path of stepping A's top, the ports' included,
+meets setup with at least +43.8 ps at SS and hold with at least +8.7 ps at
+FF, in both modes (sign-off of the top in the second clean build,
+*Uninterrupted clean make signoff of stepping A*, section 2).
 
 5. Power
 ========
@@ -108,27 +109,23 @@ land on these sites.
 
 The static drop limit of 2% per rail is shared between the levels, since
 their drops add. Each register-file macro is counted at 2.5 mW. The share
-and the measured drop of stepping A are listed below.
+and the measured drop of stepping A are listed below, from the sign-off of
+each level in the second clean build (*Uninterrupted clean make signoff of
+stepping A*, section 2).
 
-==========  =====  =======================  ===============================
-Level       Share  Measured                 Sign-off run
-==========  =====  =======================  ===============================
-pambiche    1.4%   VDD 0.65%, VSS 0.83%     top route 6 with its hold ECO
-lane        0.6%   VDD 0.419%, VSS 0.378%   lane ECO 3 with its Vt swap
-accum       0.6%   VDD 0.526%               accumulation route 4
-==========  =====  =======================  ===============================
+==========  =====  =======================
+Level       Share  Measured
+==========  =====  =======================
+pambiche    1.4%   VDD 0.59%, VSS 0.72%
+lane        0.6%   VDD 0.42%, VSS 0.38%
+accum       0.6%   VDD 0.53%, VSS 0.48%
+==========  =====  =======================
 
-The runs are recorded in *Top level, route 6 on the partitions' final views,
-sign-off and ECO* (section 6), in *Lane, route 4 with every register kept,
-its slew ECO and sign-off* (section 5) and in *Accumulation partition, route
-4 sign-off and ECOs* (section 2). The drop of the accumulation partition's
-final database (ECO 4) is not in its record.
-
-Sign-off puts the block at 451.5 mW at the typical corner (top route 6 with
-its hold ECO, from its sign-off run). Idle power, armed with no volume in
-flight, is 13.6% of full load (24.35 of 178.43 mW, ``make idle-power`` on the
-same netlists), against the specification's 15%. Figures that rest on the
-macros' typical-only model are estimates.
+Sign-off puts the block at 451.5 mW at the typical corner, from the top's
+sign-off in the same run. Idle power, armed with no volume in flight, is
+13.5% of full load (24.149 of 178.355 mW, ``make idle-power`` in the same
+run), against the specification's 15%. Figures that rest on the macros'
+typical-only model are estimates.
 
 6. Test
 =======
