@@ -193,7 +193,14 @@ In stepping A, ``STATUS`` bit 5 is reserved and reads 0. No other register,
 port or timing arc changes, so software cannot tell the steppings apart by
 ``ID``. A driver that wants the overflow bit must know the stepping from the
 chip. The lane wait gating changes nothing at the ports and only lowers
-power while lanes wait, which steady streaming never makes them do.
+power while lanes wait. In the sign-off workload of release 1.0 one lane
+draws 93.51 mW in stepping B against 96.67 mW in stepping A, and the whole
+block 438.83 mW against 451.45 mW, at the typical corner (*Clean make
+signoff of both steppings, release 1.0*, sections 2 and 3).Idle power
+is 13.5% of full load in both steppings. On a stream that leaves a
+256-cycle gap ahead of every window, stepping B's gate blocks 11,976 of
+24,720 clock edges of each lane and saves 62.1 of 151.7 mW in the four
+lanes (40.9%, ``make idle-power-ab``, same run).
 
 The accumulation partition is the same in both steppings. The lane is one
 hardened master, so its change applies to all four copies, and its pins,
@@ -251,25 +258,17 @@ block's port registers. A chip flow without it must replace
 10. Open items
 ==============
 
-- Stepping B's top is built on the lane's stepping-B database, and its XOR
-  and spare-cell map pass, with the gates of section 9.3 of the
-  specification (*Top level, stepping-B sticky overflow ECO and
-  sign-off*). Its sign-off has not run the DRC deck and is open on the
-  partitions' own runs, and its hand-off and idle power have not run.
-  Stepping B's idle power was taken
-  on its lane ECO database with stepping A's top in place of its own
-  (*Idle power of both steppings, and the lane wait gating throttled*). The hand-off rules were run once on
-  links to stepping A's databases (*Hand-off views of stepping A*, section
-  4). The XOR fails on a copy with one cell moved (*GDS XOR check, stepping
-  A against itself and a bad copy*, section 3), and the spare map reports a
-  spare reconnected in a copy, alone (*Spare map of both steppings, test on
-  stepping A*, section 2).
-- The top is not signed off. DRC finds 115 M6.AUX.3 markers at the upper
-  lanes' top edge (*Top level, route 6 on the partitions' final views,
-  sign-off and ECO*, section 5), and the grid fix for them has not been
-  laid out.
+The clean build of both steppings (*Clean make signoff of both steppings,
+release 1.0*) signs off every level but stepping B's top, whose sign-off
+failed there on two committed files, since corrected, and is being run
+again. The items below are open outside the sign-off.
+
 - The top's LEF gives VDD and VSS only as the strap ends at the die's edge
   and obstructs M1 to M9 over the whole die, so the bump sites of section 5
   are not in it.
 - The register-file macros have a typical-only timing model, so every
   figure that rests on it, at SS and FF included, is an estimate.
+- The top's flow can lift a far-sink clock buffer onto a trunk net when it
+  balances the port registers' clock, and the hold ECO's list of far clock
+  pins names an instance of this layout. Neither changes the delivered
+  databases, but a new layout of the top must check both.

@@ -97,6 +97,11 @@ lane     clean 2      vt, sign-off             +14.9    0         +12.4    0    
 accum    clean 2      vt, sign-off             +3.4     0         +7.3     0              0      1,993.1
 top      clean 2      ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
 top      stepb 6      ECO, sign-off, no DRC    +43.8    0         +8.7     n/a            0      2,387.9
+lane     clean 3      vt, sign-off             +14.9    0         +12.4    0              0      8,903.0
+accum    clean 3      vt, sign-off             +3.4     0         +7.3     0              0      1,993.1
+top      clean 3      ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
+lane     stepb cl. 3  ECO, sign-off            +14.9    0         +12.4    0              0      8,903.0
+top      stepb cl. 3  ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
 =======  ===========  =======================  =======  ========  =======  =============  =====  =========
 
 Accumulation route 2 is the first full pass's route on 4 threads, from
@@ -217,3 +222,9 @@ start passed every step, and every level repeated the figures of clean 1
 and top eco 7. Top stepb 6 is the top's sticky overflow ECO run again on
 the lane's trial 6; its own checks pass, and a sign-off without DRC and
 the RTL-level checks passed 24 checks (runs/pambiche/stepb.rst).
+
+Clean 3 is the ``make signoff`` of both steppings at 6cf91b8, release 1.0
+(runs/clean_build3.rst). Stepb cl. 3 are its stepping-B ECOs of the lane
+and the top. The top's stepping-B sign-off first failed on two committed
+files, a stale pending row and a figure recorded from a partial run, and
+was run again on the same databases once they were corrected.

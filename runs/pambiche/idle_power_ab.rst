@@ -173,15 +173,36 @@ The first power runs of a partition inside the RTL stopped with OpenSTA's
 simulation as a second top instance. The script now removes that empty
 instance, and the run fails whenever OpenSTA does.
 
-5. Not run
+5. Run 3, on stepping B's own top
+==================================
+
+The clean build of release 1.0 at 6cf91b8 ran ``make idle-power-ab`` on
+both steppings' final databases of its own build folder, stepping B's top
+(``pambiche/stepb``) included (*Clean make signoff of both steppings,
+release 1.0*). Every netlist run matched its RTL run. It took 3,720 s.
+
+::
+
+   level         A idle mW    A load mW    B idle mW    B load mW
+   top               4.005        9.622        4.005        9.622
+   lane x4          19.037      156.002       19.034      156.004
+   accum             1.106       12.731        1.106       12.731
+   total            24.149      178.355       24.146      178.357
+   ratio                          13.5%                     13.5%   (limit 15%)
+
+   stepping  model     cycles  u_lane0  u_lane1  u_lane2  u_lane3  passed   lanes mW    clock      seq     comb
+   A         netlist    24720    24720    24720    24720    24720  100.0%    151.714   36.195   48.491   67.029
+   B         netlist    24720    12744    12744    12744    12744   51.6%     89.630   23.429   29.202   37.000
+   lane wait gating saves 62.084 mW of 151.714 mW in four lanes (40.9%)
+
+Stepping B's idle ratio now rests on its own top, and its lane and top
+databases are the ones that sign off in the same build.
+
+6. Not run
 ==========
 
-- Stepping B's top was not built, so stepping B's idle ratio rests on
-  stepping A's top. The run must be repeated on ``pambiche/stepb``, which
-  ``make idle-power-ab`` reads from its normal build folder once it exists.
-  Its lane figures come from the ECO database and need no stand-in.
-- Stepping B's lane ECO database was measured as it stood when copied. Its
-  sign-off and equivalence are not part of this record.
+- Run 3 supersedes runs 1 and 2 for stepping B's figures; the stand-in
+  top of runs 1 and 2 is no longer needed.
 - The throttled run is not among the sign-off bench runs of
   ``design.json``, and the changed bench was not run with the sign-off's own
   bench build.

@@ -316,3 +316,13 @@ as the levels check needs. ``make idle-power-ab`` with stepping B's own
 top was started on run 6 but had not finished when this record was
 written, so stepping B's idle power still stands on stepping A's top
 (*Idle power of both steppings, and the lane wait gating throttled*).
+
+8. In the release build
+=======================
+
+The clean build of release 1.0 at 6cf91b8 ran this ECO again on its own
+stepping-A top and stepping-B lane (*Clean make signoff of both steppings,
+release 1.0*, section 3): eleven spares, 23 changed nets routed clean, none
+of the 16,455 unchanged nets differing, the XOR equal through M1 and V0,
+and a sign-off with every check, the DRC deck included. That record gives
+its verdict and figures, and ``make idle-power-ab`` there ran on this top.

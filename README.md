@@ -13,12 +13,17 @@ AXI4-Stream. The block is implemented in ASAP7 at 1.0 GHz.
 
 ## Status
 
-Stepping A is signed off. One uninterrupted `make signoff` at e1bb1a7,
-from an empty build folder, built every level to GDS with its ECOs and
-gave SIGNOFF PASS at the lane, the accumulation partition and the top,
-with every own check passing (runs/clean_build2.rst). Stepping B is not
-signed off yet: the lane's stepping-B ECO signs off, and the top's has
-passed its own checks without a sign-off run. The RTL froze at 2c529d2
+One `make signoff` at commit 6cf91b8, from an empty build folder, built
+both steppings to GDS and gave SIGNOFF PASS at the lane, the accumulation
+partition and the top of stepping A and at stepping B's lane (`lane_b`),
+with every own check of both steppings passing, the GDS XOR and the
+hand-off included (runs/clean_build3.rst). Stepping B's top (`pambiche_b`)
+passed 29 checks, DRC and LVS among them, and failed two on committed
+files: a pending row with nothing left to cover, and a power figure
+recorded from an earlier partial run. Both files are corrected; the second
+sign-off of `pambiche_b` on the same build had not ended when this was
+written, so stepping B's top is not signed off and release 1.0 is not
+made. The RTL froze at 2c529d2
 (specification, section 1.3), and every change since names its reason.
 
 - All bench runs pass on the RTL. Coverage and mutants pass at every level.
@@ -26,65 +31,60 @@ passed its own checks without a sign-off run. The RTL froze at 2c529d2
   mutants that survive at the top cannot change an output
   (runs/pambiche/mutants.rst), and the bench catches both mutants that
   carry partial sums into the next volume (`make mutant-r15`).
-- Lane (route 4 with ECO 3 and a Vt swap) and accumulation partition
-  (route 5 on its third floorplan at 46.1%, with its ECO and Vt swap)
-  signed off with 29 checks each in the clean build.
-- Top route 8 is laid out on the partitions' final views in 409 x 272.667
-  um (111,521 um2). Its hold ECO routes the whole top again and hangs one
-  far clock branch on a new buffer. SIGNOFF PASS, 30 checks, setup +43.8 ps
-  at SS, hold +8.7 ps at FF, IR drop 0.72% on the worst rail.
-- Stepping B: both changes are RTL and bench patches in `eco/` (`make
-  stepb-rtl`), and their function sign-off passes on the patched RTL
-  (runs/pambiche/stepb_function.rst). The lane's metal-only ECO (`make
-  lane-stepb`) uses five spare gates, keeps every other wire, and passes
-  the GDS XOR through M1 and V0. Its sign-off (trial 6) gives SIGNOFF
-  PASS, 29 checks, setup +14.85 ps at SS and hold +12.36 ps at FF, with no
-  router marker (runs/lane/stepb.rst), and its views for the top are
-  built (`make pambiche-views-b`). The top's metal-only ECO (`make
-  pambiche-stepb`) builds the sticky overflow from eleven spare cells and
-  keeps every other wire. Run 6, on the lane's trial 6, passes the wire,
-  joins and spacing checks, and with it stepping B's flat timing (4 of 4
-  runs, setup +14.9 ps, hold +7.3 ps between registers) and scan shift
-  pass. Its sign-off without the DRC deck and the RTL-level checks passes
-  24 checks (equivalence, frozen, routing, LVS, slack at +43.8 ps setup and
-  +8.7 ps hold); levels is open, because the partitions' own runs were not
-  in its build, and goals could not run without the bench
-  (runs/pambiche/stepb.rst, signoff/pending). `make signoff`
-  now builds and signs off both steppings, but has not yet run so. The
-  stepping-B top's sign-off, the hand-off of stepping B and release 1.0
-  are open. On a
-  throttled stream the lane wait gating saves 40.9% of the four lanes'
-  power (runs/pambiche/idle_power_ab.rst).
+- Stepping A: the lane (route 4 with ECO 3 and a Vt swap) and the
+  accumulation partition (route 5 on its third floorplan at 46.1%, with its
+  ECO and Vt swap) sign off with 29 checks each. The top (route 8 on the
+  partitions' final views, 409 x 272.667 um) signs off with 30 checks; its
+  hold ECO routes the whole top again and hangs one far clock branch on a
+  new buffer.
+- Stepping B is two metal-only ECOs on stepping A's final databases, from
+  the RTL and bench patches in `eco/` (`make stepb-rtl`, function sign-off
+  in runs/pambiche/stepb_function.rst). The lane's wait gating (`make
+  lane-stepb`) takes five spare gates, the top's sticky overflow (`make
+  pambiche-stepb`) eleven. Each routes only its changed nets and keeps
+  every other wire, and every layer through M1 and V0 equals stepping A's
+  (`make xor-lane`, `make xor-pambiche`). Both sign-offs hold the
+  placement, base layers, pins, outline and clock tree frozen against
+  stepping A (runs/lane/stepb.rst, runs/pambiche/stepb.rst).
+- The hand-off views of both steppings come from `make handoff`, with a
+  manifest each (doc/integration.rst, sections 9 and 10).
+- Open, and not part of any sign-off: the top's port balance in its flow
+  can lift a far-sink buffer onto a trunk net, and the hold ECO's list of
+  far clock pins (flow/pambiche/eco_clock_pins.txt) names this layout's
+  instance; the register-file macros have a typical-only timing model, so
+  figures that rest on it are estimates.
 - The lane is 2.5 times the planned size (about 56,000 logic cells against
   an estimate of 22,000), so the design places about 294,000 cells against
   the estimate of 118,000.
 
 ## Targets and measured results
 
-Each figure comes from one uninterrupted `make signoff` at e1bb1a7 from an
-empty build folder (runs/clean_build2.rst), which builds stepping A. "est."
-marks figures that rest on the typical-only macro model or on planned
-loads.
+Each figure comes from the one clean `make signoff` of release 1.0, at
+6cf91b8 from an empty build folder, which builds both steppings
+(runs/clean_build3.rst). Where only one figure is given, it holds for
+stepping A; stepping B's follow where they differ. "est." marks figures
+that rest on the typical-only macro model or on planned loads.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Volume time, 64 x 64 x 128 voxels, 16 origins | at most 2.6 M cycles | 2,123,829 (full volume at RTL, against 2,123,828 projected by the workload run) | `make full-volume`, clean build 2 (e1bb1a7) |
-| Setup at SS with 5% OCV | 0 at sign-off | lane +14.85 ps, accum +3.41 ps, top +43.80 ps | sign-off, clean build 2 (e1bb1a7) |
-| Hold at FF | >= 0 at sign-off | lane +12.36 ps, accum +7.31 ps, top +8.74 ps | sign-off, clean build 2 (e1bb1a7) |
-| Flat timing between registers | >= 0 | setup +14.9 ps at SS, hold +7.3 ps at FF (functional), shift hold +13.7 ps at FF | `scripts/flat_timing.py`, clean build 2 (e1bb1a7) |
-| SLVT share | at most 35% | lane 19.2%, accum 10.8%, top 2.8% | `make LEVEL-figures`, clean build 2 (e1bb1a7) |
-| Static IR drop, partitions | at most 0.6% each | lane 0.419%, accum 0.534% | sign-off, clean build 2 (e1bb1a7) |
-| Static IR drop, top | at most 1.4% | VDD 0.59%, VSS 0.72% (est.: register-file power from Liberty) | sign-off, clean build 2 (e1bb1a7) |
-| Idle power against full load | at most 15% | 13.5% (24.149 of 178.355 mW) | `make idle-power`, clean build 2 (e1bb1a7) |
-| Spare cells | at least 2% of cell area, each kind within 20 um | lane 3.12%, 9.2 um; accum 2.44%, 11.5 um; top 14.37%, 19.0 um | `make LEVEL-spares`, clean build 2 (e1bb1a7) |
-| Lane starting utilization | 54% | 54.0% (136.944 x 126.360 um, 17,304 um2 against the outline goal of 17,400) | sign-off, clean build 2 (e1bb1a7) |
-| Accum starting utilization | 46% | 46.1% (99.792 x 81.810 um, 8,164 um2 against the outline goal of 8,300) | sign-off, clean build 2 (e1bb1a7) |
-| Top outline | 1.5:1 | 409 x 272.667 um (1.500:1, 111,521 um2 against the outline goal of 114,300) | sign-off, clean build 2 (e1bb1a7) |
-| Channels between partitions | at most 12 um | 6.3 um between columns, 6.5 um between rows | top floorplan, clean build 2 (e1bb1a7) |
-| Routing | no violation | every level 0 router violations; DRC and LVS pass at every level | sign-off, clean build 2 (e1bb1a7) |
-| Placed cells, all levels | about 118,000 (estimate) | 293,559 (4 x 65,379 lane, 14,333 accum, 17,710 top) | `make LEVEL-figures`, clean build 2 (e1bb1a7) |
-| Sign-off, stepping A | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), accum SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | `make signoff`, clean build 2 (e1bb1a7) |
-| Sign-off, stepping B | SIGNOFF PASS at every level | lane_b SIGNOFF PASS (29 checks, trial 6); pambiche_b not signed off (run 6: 24 checks pass without DRC and the RTL-level checks, levels open) | runs/lane/stepb.rst, runs/pambiche/stepb.rst (1b2de43) |
+| Volume time, 64 x 64 x 128 voxels, 16 origins | at most 2.6 M cycles | 2,123,829 (full volume at RTL, against 2,123,828 projected by the workload run) | `make full-volume`, clean build 3 (6cf91b8) |
+| Setup at SS with 5% OCV | 0 at sign-off | lane +14.85 ps, accum +3.41 ps, top +43.80 ps; stepping B lane_b +14.85 ps, pambiche_b +43.80 ps | sign-off, clean build 3 (6cf91b8) |
+| Hold at FF | >= 0 at sign-off | lane +12.36 ps, accum +7.31 ps, top +8.74 ps; stepping B lane_b +12.36 ps, pambiche_b +8.73 ps | sign-off, clean build 3 (6cf91b8) |
+| Flat timing between registers | >= 0 | setup +14.9 ps at SS, hold +7.3 ps at FF (functional), shift hold +13.7 ps at FF; stepping B the same, shift hold +13.5 ps | `scripts/flat_timing.py`, clean build 3 (6cf91b8) |
+| SLVT share | at most 35% | lane 19.2%, accum 10.8%, top 2.8% | `make LEVEL-figures`, clean build 3 (6cf91b8) |
+| Static IR drop, partitions | at most 0.6% each | lane 0.419%, accum 0.534%; stepping B lane_b 0.406% | sign-off, clean build 3 (6cf91b8) |
+| Static IR drop, top | at most 1.4% | VDD 0.59%, VSS 0.72%; stepping B VDD 0.58%, VSS 0.72% (est.: register-file power from Liberty) | sign-off, clean build 3 (6cf91b8) |
+| Idle power against full load | at most 15% | 13.5% (24.149 of 178.355 mW); stepping B 13.5% (24.146 of 178.357 mW); on a throttled stream stepping B's lane wait gating saves 40.9% of the four lanes' power (62.084 of 151.714 mW) | `make idle-power`, `make idle-power-ab`, clean build 3 (6cf91b8) |
+| Spare cells | at least 2% of cell area, each kind within 20 um | lane 3.12%, 9.2 um; accum 2.44%, 11.5 um; top 14.37%, 19.0 um; stepping B lane 3.12%, 9.2 um (5 taken), top 14.32%, 19.6 um (11 taken) | `make LEVEL-spares`, clean build 3 (6cf91b8) |
+| Lane starting utilization | 54% | 54.0% (136.944 x 126.360 um, 17,304 um2 against the outline goal of 17,400) | sign-off, clean build 3 (6cf91b8) |
+| Accum starting utilization | 46% | 46.1% (99.792 x 81.810 um, 8,164 um2 against the outline goal of 8,300) | sign-off, clean build 3 (6cf91b8) |
+| Top outline | 1.5:1 | 409 x 272.667 um (1.500:1, 111,521 um2 against the outline goal of 114,300) | sign-off, clean build 3 (6cf91b8) |
+| Channels between partitions | at most 12 um | 6.3 um between columns, 6.5 um between rows | top floorplan, clean build 3 (6cf91b8) |
+| Routing | no violation | every level of both steppings 0 router violations; DRC and LVS pass at every level | sign-off, clean build 3 (6cf91b8) |
+| GDS XOR, stepping B against A | every layer through M1 and V0 equal | lane and top equal through M1 and V0 (lane differs on M2 to M5, top on M2 to M6) | `make xor-lane`, `make xor-pambiche`, clean build 3 (6cf91b8) |
+| Placed cells, all levels | about 118,000 (estimate) | 293,559 (4 x 65,379 lane, 14,333 accum, 17,710 top) | `make LEVEL-figures`, clean build 3 (6cf91b8) |
+| Sign-off, stepping A | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), accum SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | `make signoff`, clean build 3 (6cf91b8) |
+| Sign-off, stepping B | SIGNOFF PASS at every level | lane_b SIGNOFF PASS (30 checks), accum as stepping A, pambiche_b not signed off: 29 checks pass, levels and record fail on committed files, since corrected; second run not ended | `make signoff`, clean build 3 (6cf91b8) |
 
 ## Repository
 
