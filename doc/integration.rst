@@ -258,10 +258,11 @@ block's port registers. A chip flow without it must replace
 10. Open items
 ==============
 
-The clean build of both steppings (*Clean make signoff of both steppings,
-release 1.0*) signs off every level but stepping B's top, whose sign-off
-failed there on two committed files, since corrected, and is being run
-again. The items below are open outside the sign-off.
+Every level of both steppings is signed off on the databases of release
+1.0's clean build (*Clean make signoff of both steppings, release 1.0*);
+stepping B's top passed on a second sign-off run there, after two
+committed sign-off files were corrected. The items below are open outside
+the sign-off.
 
 - The top's LEF gives VDD and VSS only as the strap ends at the die's edge
   and obstructs M1 to M9 over the whole die, so the bump sites of section 5

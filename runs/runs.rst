@@ -227,4 +227,4 @@ Clean 3 is the ``make signoff`` of both steppings at 6cf91b8, release 1.0
 (runs/clean_build3.rst). Stepb cl. 3 are its stepping-B ECOs of the lane
 and the top. The top's stepping-B sign-off first failed on two committed
 files, a stale pending row and a figure recorded from a partial run, and
-was run again on the same databases once they were corrected.
+was run again on the same databases once they were corrected, and passed.

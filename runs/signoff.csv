@@ -71,7 +71,7 @@ pambiche_b,exceptions,20
 pambiche_b,hold_slack_ns,0.008732
 pambiche_b,max_delays_ns,6
 pambiche_b,period_ns,1
-pambiche_b,power_mw,11.5364
+pambiche_b,power_mw,438.829
 pambiche_b,setup_slack_ns,0.043802
 pambiche_b,synth_cells,10339
 pambiche_b,timed_endpoints,11636

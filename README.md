@@ -13,17 +13,19 @@ AXI4-Stream. The block is implemented in ASAP7 at 1.0 GHz.
 
 ## Status
 
-One `make signoff` at commit 6cf91b8, from an empty build folder, built
-both steppings to GDS and gave SIGNOFF PASS at the lane, the accumulation
-partition and the top of stepping A and at stepping B's lane (`lane_b`),
-with every own check of both steppings passing, the GDS XOR and the
-hand-off included (runs/clean_build3.rst). Stepping B's top (`pambiche_b`)
-passed 29 checks, DRC and LVS among them, and failed two on committed
-files: a pending row with nothing left to cover, and a power figure
-recorded from an earlier partial run. Both files are corrected; the second
-sign-off of `pambiche_b` on the same build had not ended when this was
-written, so stepping B's top is not signed off and release 1.0 is not
-made. The RTL froze at 2c529d2
+Release 1.0 is the design, flow and scripts of commit 6cf91b8, with two
+sign-off files corrected in the commit that records it. One `make signoff`
+at 6cf91b8, from an empty build folder, built both steppings to GDS and
+gave SIGNOFF PASS at the lane, the accumulation partition and the top of
+stepping A and at stepping B's lane (`lane_b`), with every own check of
+both steppings passing, the GDS XOR and the hand-off included
+(runs/clean_build3.rst). Stepping B's top (`pambiche_b`) passed 29 checks
+there, DRC and LVS among them, and failed two on committed files: a
+pending row with nothing left to cover, and a power figure recorded from
+an earlier partial run. With both corrected, its sign-off ran again on the
+same build and gave SIGNOFF PASS with 30 checks, so every level of both
+steppings is signed off and no pending row remains. `make signoff` has not
+yet run uninterrupted on the corrected files. The RTL froze at 2c529d2
 (specification, section 1.3), and every change since names its reason.
 
 - All bench runs pass on the RTL. Coverage and mutants pass at every level.
@@ -84,7 +86,7 @@ that rest on the typical-only macro model or on planned loads.
 | GDS XOR, stepping B against A | every layer through M1 and V0 equal | lane and top equal through M1 and V0 (lane differs on M2 to M5, top on M2 to M6) | `make xor-lane`, `make xor-pambiche`, clean build 3 (6cf91b8) |
 | Placed cells, all levels | about 118,000 (estimate) | 293,559 (4 x 65,379 lane, 14,333 accum, 17,710 top) | `make LEVEL-figures`, clean build 3 (6cf91b8) |
 | Sign-off, stepping A | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), accum SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | `make signoff`, clean build 3 (6cf91b8) |
-| Sign-off, stepping B | SIGNOFF PASS at every level | lane_b SIGNOFF PASS (30 checks), accum as stepping A, pambiche_b not signed off: 29 checks pass, levels and record fail on committed files, since corrected; second run not ended | `make signoff`, clean build 3 (6cf91b8) |
+| Sign-off, stepping B | SIGNOFF PASS at every level | lane_b SIGNOFF PASS (30 checks), accum as stepping A, pambiche_b SIGNOFF PASS (30 checks, second run on the same build after two sign-off files were corrected) | `make signoff`, clean build 3 (6cf91b8) |
 
 ## Repository
 
