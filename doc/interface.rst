@@ -132,7 +132,8 @@ inside it.
 
 ``STATUS.WIN_ERR`` is set by the first malformed window. Windows dropped while
 the fill waits for a volume-start window do not set it again. A volume-start
-window with an origin other than 0 is a first window in error. When the
+window with an origin other than 0 is a first window in error and sets
+``STATUS.WIN_ERR``, also while the fill drops beats. When the
 mismatch falls on origin 0 of tile t, the tile has not started and the volume
 ends after t tiles. A volume ended by an error finishes once its completed
 tiles have left ``m_axis``, and sets ``STATUS.DONE`` like any other.
@@ -142,9 +143,13 @@ tiles have left ``m_axis``, and sets ``STATUS.DONE`` like any other.
 
 The APB3 slave decodes ``paddr`` 11:0. Registers below 0x400 are in the core
 domain, behind the clock-crossing bridge, and their accesses and table reads
-take about 6 to 8 ``pclk`` cycles. Table writes and accesses that end in an
-error complete without wait states. A write to a read-only register is
-ignored and completes without an error.
+take 5 or 6 ``pclk`` cycles (3 or 4 wait states). Table writes and accesses
+that end in an error complete without wait states, with two exceptions: a
+bridge access or table read that ``rst_n`` cuts ends in PSLVERR after its
+wait states, and an access that starts while the APB side is still in its
+synchronised reset after ``presetn`` rises is held with PREADY low until
+that reset ends, and then ends in PSLVERR. A write to a read-only register
+is ignored and completes without an error.
 
 =========  ==========  ======  ============================================
 Offset     Name        Access  Reset
@@ -164,12 +169,13 @@ Offset     Name        Access  Reset
 3.1 CTRL
 --------
 
-======  =======  ==================================================
-Bits    Name     Function
-======  =======  ==================================================
-0       ARM      1 arms the converter
-1       IRQ_EN   1 drives irq from STATUS.DONE
-======  =======  ==================================================
+======  ========  ======  ==========================================
+Bits    Name      Access  Function
+======  ========  ======  ==========================================
+0       ARM       RW      1 arms the converter
+1       IRQ_EN    RW      1 drives irq from STATUS.DONE
+31:2    reserved  RO      read 0
+======  ========  ======  ==========================================
 
 3.2 STATUS
 ----------
@@ -202,7 +208,8 @@ it unchanged. In stepping A, bit 5 is reserved and reads 0.
 
 ``TILES`` bits 9:0 give the tiles of a volume. A write whose 32-bit value is
 0 or more than 512 completes with PSLVERR and leaves the register unchanged. The sequencer
-reads ``TILES`` when a volume starts.
+reads ``TILES`` when the window fill takes the first window of a volume (as
+``STATUS.BUSY`` is set).
 
 ``VOL_CYCLES`` counts the ``clk`` cycles of the current or last volume in
 which ``STATUS.BUSY`` was high, so once a volume has finished it holds that
@@ -234,7 +241,13 @@ Case                                      Outcome
 unmapped or unaligned offset              PSLVERR, no effect, reads 0
 core register access while the core is    PSLVERR, no effect
 in reset (synchronised level)
-rst_n during a bridge access              the access completes with PSLVERR
+rst_n during a bridge access              PSLVERR, or OKAY if the core had
+                                          acknowledged the access before the reset
+                                          took effect; a write so answered has taken
+                                          effect and is reset with the rest, and a
+                                          read returns the value from before the reset
+presetn during a table write              the word keeps its old value or takes the
+                                          new one
 presetn alone                             the APB side drops its request, the core side
                                           finishes or discards it; the volume goes on
 rst_n alone                               the volume is abandoned and the converter is

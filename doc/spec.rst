@@ -609,8 +609,8 @@ windows of 1,024 voxels in each lane), so the ideal volume of 512 tiles takes
 2,097,152 cycles. The three-beat window header, the pipeline fill and the
 last tile's drain add about 1%. The workload run measures the steady tile
 period as the spacing of ``m_axis_tlast`` and the first tile's latency, and
-projects a full volume as the latency plus 511 periods. The run recorded in
-the README gives 2,123,839 cycles against the limit of 2.6 M.
+projects a full volume as the latency plus 511 periods. The README's table
+of targets gives the recorded figure against the limit of 2.6 M.
 
 9. Stepping B
 =============

@@ -31,10 +31,15 @@ Release 1.1's first clean build (runs/clean_build4.rst) has built both
 partitions through their ECO and Vt stages: the lane's final report reads
 +15.5 ps of setup at SS and the accumulation partition's +46.6 ps, with no
 slew or hold violation, SLVT shares of 19.1% and 10.6%, and every own
-check of the partitions passing. Its sign-off runs, the top's layout,
-stepping B and the power figures have not finished, so release 1.1 is not
-signed off, its power target is not yet measured on routed databases, and
-every figure in the table below is still release 1.0's. Release 1.0's
+check of the partitions passing. Stepping B's lane ECO (`make lane-stepb`)
+failed on that lane: its route left two `Lef58EolKeepOut` markers on M2 at
+new shapes of `stepb_wait_closed` beside the unused spare flip-flop
+`spare_5_6_sdfh`, so `make signoff` stops after its second group
+(`signoff/pending`, row `lane-stepb-route`). The lane's sign-off and the
+top's layout had not finished when that build ended, and the top's
+sign-off, stepping B's top and both stepping-B sign-offs did not run. So
+release 1.1 is not signed off, its power target is not yet measured on
+routed databases, and every figure in the table below is release 1.0's. Release 1.0's
 baseline by group and unit (`scripts/idle_power.py --breakdown`) has been
 measured only for the accumulation partition, whose rebuilt final database
 draws 0.632 mW of clock power above its gate and 2.787 mW below it at full
