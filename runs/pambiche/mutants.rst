@@ -197,7 +197,7 @@ the RTL's assertions in. The unchanged copy passed and the mutant failed:
     BENCH FAIL: STATUS reads 0x00000001: DONE set during a write that clears it was lost (test regs, 30827000)
 
 The expectation rests on the design's timing. The Pambiche-SC ports and
-registers document does not fix when, within its 6 to 8 ``pclk`` cycles, a
+registers document does not fix when, within its 5 or 6 ``pclk`` cycles, a
 bridge write takes effect, so a design that performed this write once, late
 in the access, would also clear this DONE. The case guards the timing that
 it needs and fails if the write or the volume's end moves.
