@@ -54,9 +54,13 @@ against    = "mean"
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# The kit's view stands at every corner, with its internal power taken out in
+# a run-time copy (make lane-macro-views), because power adds the
+# specification's 2.5 mW a macro in its place. Its timing tables are the kit's.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+lib   = "build/lane/views/fakeregfile_128x64.lib"
 
 # ----------------------------------------------------------------------------
 # Scan
