@@ -110,21 +110,23 @@ land on these sites.
 The static drop limit of 2% per rail is shared between the levels, since
 their drops add. Each register-file macro is counted at 2.5 mW. The share
 and the measured drop of stepping A are listed below, from the sign-off of
-each level in the second clean build (*Uninterrupted clean make signoff of
-stepping A*, section 2).
+each level on release 1.0's databases (*Release 1.0 rebuilt and signed off
+with the specified macro power*, section 3).
 
 ==========  =====  =======================
 Level       Share  Measured
 ==========  =====  =======================
-pambiche    1.4%   VDD 0.59%, VSS 0.72%
+pambiche    1.4%   VDD 0.54%, VSS 0.66%
 lane        0.6%   VDD 0.42%, VSS 0.38%
 accum       0.6%   VDD 0.53%, VSS 0.48%
 ==========  =====  =======================
 
-Sign-off puts the block at 451.5 mW at the typical corner, from the top's
-sign-off in the same run. Idle power, armed with no volume in flight, is
-13.5% of full load (24.149 of 178.355 mW, ``make idle-power`` in the same
-run), against the specification's 15%. Figures that rest on the macros'
+Sign-off puts the block at 289.2 mW at the typical corner on the sign-off
+workload, from the top's sign-off in the same run: 56.1 mW a lane, 53.2 mW
+for the accumulation partition, each register-file macro at 2.5 mW plus its
+Liberty leakage. Idle power, armed with no volume in flight, is 13.5% of
+full load (24.149 of 178.355 mW of standard-cell power, ``make idle-power``
+in release 1.0's clean build), against the specification's 15%. Figures that rest on the macros'
 typical-only model are estimates.
 
 6. Test
@@ -194,9 +196,9 @@ port or timing arc changes, so software cannot tell the steppings apart by
 ``ID``. A driver that wants the overflow bit must know the stepping from the
 chip. The lane wait gating changes nothing at the ports and only lowers
 power while lanes wait. In the sign-off workload of release 1.0 one lane
-draws 93.51 mW in stepping B against 96.67 mW in stepping A, and the whole
-block 438.83 mW against 451.45 mW, at the typical corner (*Clean make
-signoff of both steppings, release 1.0*, sections 2 and 3).Idle power
+draws 54.23 mW in stepping B against 56.11 mW in stepping A, and the whole
+block 281.72 mW against 289.22 mW, at the typical corner (*Release 1.0
+rebuilt and signed off with the specified macro power*, section 3). Idle power
 is 13.5% of full load in both steppings. On a stream that leaves a
 256-cycle gap ahead of every window, stepping B's gate blocks 11,976 of
 24,720 clock edges of each lane and saves 62.1 of 151.7 mW in the four
@@ -258,10 +260,9 @@ block's port registers. A chip flow without it must replace
 10. Open items
 ==============
 
-Every level of both steppings is signed off on the databases of release
-1.0's clean build (*Clean make signoff of both steppings, release 1.0*);
-stepping B's top passed on a second sign-off run there, after two
-committed sign-off files were corrected. The items below are open outside
+Every level of both steppings is signed off on release 1.0's databases,
+rebuilt from an empty build folder (*Release 1.0 rebuilt and signed off
+with the specified macro power*). The items below are open outside
 the sign-off.
 
 - The top's LEF gives VDD and VSS only as the strap ends at the die's edge

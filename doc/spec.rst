@@ -571,10 +571,11 @@ The top's drop analysis takes a hardened partition's supply current at the
 centre of each of its supply pin shapes. The partitions' abstracts therefore
 give each supply strap as pieces of at most 5 um that overlap by 1 um (the
 same metal), so that a partition draws its current along its straps. With
-whole straps, each lane's 138 mA entered along its middle row: on the top's
-route 2 floorplan, with the partitions' power from route 1's sign-off, an
-OpenROAD run outside the flow read 3.09% of drop with whole straps and 0.54%
-with the pieces. A partition's own drop, from its rails to these pins, is
+whole straps, each lane's current entered along its middle row: on the top's
+route 2 floorplan, an OpenROAD run outside the flow, which drew 138 mA a
+lane (more than the 80 mA of the lane's sign-off power, since that run's
+partition power still held the register files' internal power), read 3.09%
+of drop with whole straps and 0.54% with the pieces. A partition's own drop, from its rails to these pins, is
 its own sign-off's (0.6% at most).
 
 8. Size and throughput

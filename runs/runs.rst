@@ -102,6 +102,11 @@ accum    clean 3      vt, sign-off             +3.4     0         +7.3     0    
 top      clean 3      ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
 lane     stepb cl. 3  ECO, sign-off            +14.9    0         +12.4    0              0      8,903.0
 top      stepb cl. 3  ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
+lane     clean 5      vt, sign-off             +14.9    0         +12.4    0              0      8,903.0
+accum    clean 5      vt, sign-off             +3.4     0         +7.3     0              0      1,993.1
+top      clean 5      ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
+lane     stepb cl. 5  ECO, sign-off            +14.9    0         +12.4    0              0      8,903.0
+top      stepb cl. 5  ECO, sign-off            +43.8    0         +8.7     0              0      2,387.9
 lane     pwr t1       clock tree, trial        n/a      n/a       n/a      n/a            n/a    n/a
 lane     pwr t2       clock tree, trial        n/a      n/a       n/a      n/a            n/a    n/a
 lane     pwr t3       clock tree, trial        n/a      n/a       -20.3    n/a            n/a    n/a
@@ -277,3 +282,9 @@ Clean 4/1 to 4/3 are the three attempts of release 1.1's first clean build
 stages' own readings on the extracted parasitics with the constraints read
 again; accumulation 4/3 gives sign-off's. Stepb cl. 4 is its stepping-B
 lane ECO, whose router left two markers at new shapes.
+
+Clean 5 is release 1.0 rebuilt at c8f9fe2 (b88e83f with the lane's
+configurations reading the register-file view without internal power)
+from an empty build folder, and signed off at every level of both
+steppings with ``--record`` (runs/clean_build5.rst). Every timing figure
+repeated clean 3; only the power figures changed.

@@ -24,7 +24,7 @@ lane,excepted_endpoints,0
 lane,exceptions,4
 lane,hold_slack_ns,0.012355
 lane,period_ns,1
-lane,power_mw,96.6685
+lane,power_mw,56.1104
 lane,setup_slack_ns,0.014853
 lane,synth_cells,60641
 lane,timed_endpoints,29062
@@ -39,7 +39,7 @@ lane_b,excepted_endpoints,0
 lane_b,exceptions,4
 lane_b,hold_slack_ns,0.012355
 lane_b,period_ns,1
-lane_b,power_mw,93.512
+lane_b,power_mw,54.2349
 lane_b,setup_slack_ns,0.014853
 lane_b,synth_cells,60450
 lane_b,timed_endpoints,29062
@@ -55,7 +55,7 @@ pambiche,exceptions,20
 pambiche,hold_slack_ns,0.008735
 pambiche,max_delays_ns,6
 pambiche,period_ns,1
-pambiche,power_mw,451.454
+pambiche,power_mw,289.222
 pambiche,setup_slack_ns,0.043802
 pambiche,synth_cells,10349
 pambiche,timed_endpoints,11634
@@ -71,7 +71,7 @@ pambiche_b,exceptions,20
 pambiche_b,hold_slack_ns,0.008732
 pambiche_b,max_delays_ns,6
 pambiche_b,period_ns,1
-pambiche_b,power_mw,438.829
+pambiche_b,power_mw,281.72
 pambiche_b,setup_slack_ns,0.043802
 pambiche_b,synth_cells,10339
 pambiche_b,timed_endpoints,11636

@@ -46,7 +46,12 @@ draws 0.632 mW of clock power above its gate and 2.787 mW below it at full
 load, with 1,516 hold buffers drawing 0.389 mW.
 
 Release 1.0 is built by commit b88e83f: the design, flow and scripts of
-commit 6cf91b8, with two sign-off files corrected. One `make signoff`
+commit 6cf91b8, with two sign-off files corrected. Its sign-off figures
+come from commit c8f9fe2, which is b88e83f with the lane's configurations
+reading the register-file view without internal power (specification,
+section 7.3): a build of it from an empty build folder gave SIGNOFF PASS at
+every level of both steppings with every timing figure of 6cf91b8's
+(runs/clean_build5.rst). One `make signoff`
 at 6cf91b8, from an empty build folder, built both steppings to GDS and
 gave SIGNOFF PASS at the lane, the accumulation partition and the top of
 stepping A and at stepping B's lane (`lane_b`), with every own check of
@@ -88,9 +93,11 @@ PASS with 30 checks. The RTL froze at 2c529d2 (specification, section
 
 ## Targets and measured results
 
-Each figure comes from the one clean `make signoff` of release 1.0, at
+Each figure comes from the clean `make signoff` of release 1.0 at
 6cf91b8 from an empty build folder, which builds both steppings
-(runs/clean_build3.rst). Where only one figure is given, it holds for
+(runs/clean_build3.rst), or, for sign-off verdicts, power and IR, from
+the rebuild of its databases at c8f9fe2 and the sign-off of every level
+there (runs/clean_build5.rst, clean build 5). Where only one figure is given, it holds for
 stepping A; stepping B's follow where they differ. "est." marks figures
 that rest on the typical-only macro model or on planned loads.
 
@@ -101,8 +108,9 @@ that rest on the typical-only macro model or on planned loads.
 | Hold at FF | >= 0 at sign-off | lane +12.36 ps, accum +7.31 ps, top +8.74 ps; stepping B lane_b +12.36 ps, pambiche_b +8.73 ps | sign-off, clean build 3 (6cf91b8) |
 | Flat timing between registers | >= 0 | setup +14.9 ps at SS, hold +7.3 ps at FF (functional), shift hold +13.7 ps at FF; stepping B the same, shift hold +13.5 ps | `scripts/flat_timing.py`, clean build 3 (6cf91b8) |
 | SLVT share | at most 35% | lane 19.2%, accum 10.8%, top 2.8% | `make LEVEL-figures`, clean build 3 (6cf91b8) |
-| Static IR drop, partitions | at most 0.6% each | lane 0.419%, accum 0.534%; stepping B lane_b 0.406% | sign-off, clean build 3 (6cf91b8) |
-| Static IR drop, top | at most 1.4% | VDD 0.59%, VSS 0.72%; stepping B VDD 0.58%, VSS 0.72% (est.: register-file power from Liberty) | sign-off, clean build 3 (6cf91b8) |
+| Static IR drop, partitions | at most 0.6% each | lane 0.419%, accum 0.534%; stepping B lane_b 0.406% | sign-off, clean build 5 (c8f9fe2) |
+| Static IR drop, top | at most 1.4% | VDD 0.54%, VSS 0.66%; stepping B the same (est.: register-file power from Liberty) | sign-off, clean build 5 (c8f9fe2) |
+| Block power, sign-off workload at TT | reported (macros at 2.5 mW each) | top 289.22 mW (lane 56.11, accum 53.24); stepping B 281.72 mW (lane 54.23) (est.) | sign-off, clean build 5 (c8f9fe2) |
 | Idle power against full load | at most 15% | 13.5% (24.149 of 178.355 mW); stepping B 13.5% (24.146 of 178.357 mW); on a throttled stream stepping B's lane wait gating saves 40.9% of the four lanes' power (62.084 of 151.714 mW) | `make idle-power`, `make idle-power-ab`, clean build 3 (6cf91b8) |
 | Spare cells | at least 2% of cell area, each kind within 20 um | lane 3.12%, 9.2 um; accum 2.44%, 11.5 um; top 14.37%, 19.0 um; stepping B lane 3.12%, 9.2 um (5 taken), top 14.32%, 19.6 um (11 taken) | `make LEVEL-spares`, clean build 3 (6cf91b8) |
 | Lane starting utilization | 54% | 54.0% (136.944 x 126.360 um, 17,304 um2 against the outline goal of 17,400) | sign-off, clean build 3 (6cf91b8) |
@@ -112,8 +120,8 @@ that rest on the typical-only macro model or on planned loads.
 | Routing | no violation | every level of both steppings 0 router violations; DRC and LVS pass at every level | sign-off, clean build 3 (6cf91b8) |
 | GDS XOR, stepping B against A | every layer through M1 and V0 equal | lane and top equal through M1 and V0 (lane differs on M2 to M5, top on M2 to M6) | `make xor-lane`, `make xor-pambiche`, clean build 3 (6cf91b8) |
 | Placed cells, all levels | about 118,000 (estimate) | 293,559 (4 x 65,379 lane, 14,333 accum, 17,710 top) | `make LEVEL-figures`, clean build 3 (6cf91b8) |
-| Sign-off, stepping A | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), accum SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | `make signoff`, clean build 3 (6cf91b8) |
-| Sign-off, stepping B | SIGNOFF PASS at every level | lane_b SIGNOFF PASS (30 checks), accum as stepping A, pambiche_b SIGNOFF PASS (30 checks, second run on the same build after two sign-off files were corrected) | `make signoff`, clean build 3 (6cf91b8) |
+| Sign-off, stepping A | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 checks), accum SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks); record not applicable in a recording run | sign-off with `--record`, clean build 5 (c8f9fe2) |
+| Sign-off, stepping B | SIGNOFF PASS at every level | lane_b SIGNOFF PASS (29 checks), accum as stepping A, pambiche_b SIGNOFF PASS (30 checks) | sign-off with `--record`, clean build 5 (c8f9fe2) |
 
 ## Repository
 
